@@ -1,0 +1,24 @@
+// Two-flop synchronizer for one level or toggle signal
+module recombiner_sync (
+  input  wire clk,
+  input  wire reset_n,
+  input  wire data_in,
+  output wire data_out
+);
+
+  reg stage_first;
+  reg stage_second;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      stage_first <= 1'b0;
+      stage_second <= 1'b0;
+    end else begin
+      stage_first <= data_in;
+      stage_second <= stage_first;
+    end
+  end
+
+  assign data_out = stage_second;
+
+endmodule
