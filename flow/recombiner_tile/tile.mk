@@ -1,0 +1,126 @@
+# Tile flow: recombiner_tile through ORFS, one database per stage
+
+TILE_DIR     := build/tile
+TILE_RESULTS := $(TILE_DIR)/results
+TILE_REPORTS := $(TILE_DIR)/reports
+TILE_LOGS    := $(TILE_DIR)/logs
+TILE_STAMPS  := $(TILE_DIR)/stamps
+TILE_CONFIG  := flow/recombiner_tile/config.mk
+
+TILE_RTL := rtl/recombiner_params.vh rtl/recombiner_clock_gate.v $(sort $(wildcard rtl/recombiner_tile*.v))
+TILE_SDC := constraints/recombiner_tile.func.sdc
+TILE_TCL := $(wildcard flow/recombiner_tile/*.tcl) flow/lib/parasitics.tcl flow/lib/connect_supplies.tcl \
+            scripts/scan_stitch.tcl
+
+# Hand-off paths, also read by the top level
+TILE_SYNTH_V := $(TILE_RESULTS)/1_2_yosys.v
+TILE_ODB     := $(TILE_RESULTS)/6_final.odb
+TILE_GDS     := $(TILE_RESULTS)/6_final.gds
+TILE_NETLIST := $(TILE_RESULTS)/6_final.v
+TILE_LEF     := $(TILE_RESULTS)/recombiner_tile.lef
+TILE_LIB_SLOW := $(TILE_RESULTS)/recombiner_tile_slow.lib
+TILE_LIB_FAST := $(TILE_RESULTS)/recombiner_tile_fast.lib
+
+# The platform sets DONT_USE_CELLS with '=', so it is only overridden from
+# the command line. DFFHQx4 is kept out because the scan swap needs QN flops.
+# Synthesis maps to LVT and RVT only. Given SLVT as well, ABC made 38% of the
+# cells SLVT, over the specification's 28%, so SLVT is left to timing repair.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
+
+TILE_ORFS = $(ORFS_MAKE) \
+  DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
+  FLOW_ROOT=$(CURDIR) \
+  WORK_HOME=$(abspath $(TILE_DIR)) \
+  RESULTS_DIR=$(abspath $(TILE_RESULTS)) \
+  REPORTS_DIR=$(abspath $(TILE_REPORTS)) \
+  LOG_DIR=$(abspath $(TILE_LOGS)) \
+  OBJECTS_DIR=$(abspath $(TILE_DIR)/objects) \
+  NUM_CORES=$(NUM_CORES)
+
+TILE_SETTINGS = $(TILE_DONT_USE) $(FLOW_HOME)
+
+# Stage inputs
+$(TILE_STAMPS)/synth: FORCE
+	$(call stamp,$@,$(TILE_RTL) $(TILE_CONFIG) $(TILE_SDC),$(TILE_SYNTH_DONT_USE) $(FLOW_HOME))
+$(TILE_STAMPS)/floorplan: $(TILE_RESULTS)/1_synth.odb FORCE
+	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+$(TILE_STAMPS)/global_place: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+$(TILE_STAMPS)/place: $(TILE_RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+$(TILE_STAMPS)/cts: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+$(TILE_STAMPS)/route: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+$(TILE_STAMPS)/final: $(TILE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+
+# Stages
+$(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-floorplan
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/global_place
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-cts
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-route
+$(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-finish do-gds
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.odb
+
+.PHONY: tile-clean
+tile-clean:
+	rm -rf $(TILE_DIR)
+
+# Checks and reports
+TILE_REPORT_ODB ?= $(TILE_RESULTS)/3_place.odb
+TILE_REGION_ODB ?= $(firstword $(wildcard $(TILE_RESULTS)/6_final.odb) $(TILE_RESULTS)/3_place.odb)
+TILE_MODES := func shift
+
+.PHONY: tile-report tile-region tile-ci tile-views
+tile-report:
+	@for mode in $(TILE_MODES); do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/stage_report.tcl RUN_LOG_NAME_STEM=report_$$mode \
+	    REPORT_ODB=$(abspath $(TILE_REPORT_ODB)) REPORT_MODE=$$mode \
+	    REPORT_SDC=$(abspath constraints/recombiner_tile.$$mode.sdc) || exit 1; \
+	done
+
+tile-region:
+	TILE_ODB=$(TILE_REGION_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/tile_region.tcl
+
+# CI: synthesis through global placement, then the flow checks in every mode
+tile-ci: $(TILE_RESULTS)/3_3_place_gp.odb
+	@for mode in $(TILE_MODES); do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$$mode \
+	    CHECK_ODB=$(abspath $<) CHECK_MODE=$$mode \
+	    CHECK_SDC=$(abspath constraints/recombiner_tile.$$mode.sdc) || exit 1; \
+	done
+
+# Views for the top: LEF and one Liberty file per corner
+# Parasitics come from the final SPEF when the views are written from the
+# final database, and from placement estimates otherwise.
+TILE_VIEW_ODB ?= $(TILE_ODB)
+TILE_VIEW_SPEF = $(if $(filter $(TILE_ODB),$(TILE_VIEW_ODB)),$(abspath $(TILE_RESULTS)/6_final.spef))
+
+tile-views: $(TILE_VIEW_ODB)
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEW_ODB=$(abspath $<) VIEW_SDC=$(abspath constraints/recombiner_tile.func.sdc) \
+	  VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_CORNER=slow \
+	  VIEW_LIB=$(abspath $(TILE_LIB_SLOW)) VIEW_LEF=$(abspath $(TILE_LEF))
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEW_ODB=$(abspath $<) VIEW_SDC=$(abspath constraints/recombiner_tile.func.sdc) \
+	  VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_CORNER=fast \
+	  VIEW_LIB=$(abspath $(TILE_LIB_FAST))
