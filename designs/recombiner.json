@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/recombiner/config.mk",
     "sdc": [
-      "constraints/recombiner.func.sdc",
-      "constraints/recombiner.shift.sdc"
+      "constraints/recombiner.func.sdc"
     ]
   },
   "goal": {

@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/recombiner_tile/config.mk",
     "sdc": [
-      "constraints/recombiner_tile.func.sdc",
-      "constraints/recombiner_tile.shift.sdc"
+      "constraints/recombiner_tile.func.sdc"
     ]
   },
   "goal": {

@@ -1561,6 +1561,23 @@ module recombiner_tb;
     if (status[3:0] !== 4'b1001)
       fail($sformatf("STATUS with no set selected reads %h, expected ENABLE_ACTIVE and READY", status));
     finish_segment();
+
+    // No set has been loaded since the reset, so sample 0 carries no mark and
+    // leaves the loader idle. A request made before sample 1 loads at once and
+    // its set applies from sample 2.
+    write_set(3, 1);
+    enable_segment(-1);
+    send(1);
+    wait_all_outputs(400);
+    select_set(3);
+    wait_clk(120);
+    expect_switch(3, 2, 2, 1'b0);
+    send(60);
+    wait_all_outputs(1000);
+    read_status(status);
+    if (status[STATUS_LOAD_BUSY] !== 1'b0)
+      fail("LOAD_BUSY still set after the mark was taken");
+    finish_segment();
   endtask
 
   task automatic run_stalls();
@@ -1748,6 +1765,7 @@ module recombiner_tb;
 
   task automatic run_segments();
     integer issued;
+    logic [31:0] status;
     power_up();
     write_set(6, 0);
     write_set(7, 3);
@@ -1819,6 +1837,45 @@ module recombiner_tb;
     finish_segment();
     enable_segment(-1);
     send(60);
+    finish_segment();
+
+    // The last sample of a segment takes the mark of set 6 with no request
+    // behind it. Only the even tiles have copied the set when the segment
+    // ends, and the next segment must use it from sample 0 on.
+    enable_segment(-1);
+    send(20);
+    wait_all_outputs(1000);
+    select_set(6);
+    wait_clk(120);
+    expect_switch(6, 20, 20, 1'b0);
+    send(1);
+    wait_all_outputs(400);
+    finish_segment();
+    enable_segment(-1);
+    send(60);
+    finish_segment();
+
+    // With a set loaded since the reset, sample 0 carries the mark and the
+    // loader waits for sample 1, so a request made before it is held. After
+    // sample 1 the load of 16 words takes at least 16 cycles, in which at most
+    // 16 samples are issued, so the new set can apply from sample 18 at the
+    // earliest.
+    enable_segment(-1);
+    send(1);
+    wait_all_outputs(400);
+    select_set(7);
+    wait_clk(120);
+    read_status(status);
+    if (status[STATUS_LOAD_BUSY] !== 1'b1)
+      fail("LOAD_BUSY clear with a request waiting for sample 1");
+    expect_switch(7, 18, NEVER, 1'b0);
+    mc_latency = 1;
+    up_mode = 0;
+    send(100);
+    wait_load_done();
+    wait_all_outputs(2000);
+    if (seg_switches != 1)
+      fail("set 7 not applied after sample 1");
     finish_segment();
   endtask
 
@@ -1925,6 +1982,7 @@ module recombiner_tb;
   task automatic run_core_reset();
     logic [31:0] status;
     integer word;
+    integer refused;
     power_up();
     write_set(6, 2);
     write_set(7, 0);
@@ -2062,6 +2120,43 @@ module recombiner_tb;
     wait_outputs(200, 2000);
     check_rate(300, "after the last core reset");
     finish_segment();
+
+    // Commits racing the end of a core reset. The reset moves by one clk
+    // cycle from trial to trial against a commit at a fixed hclk edge, and
+    // the first trials release it before the commit, the last ones after.
+    // ERROR must leave the word of set 5 as it was and OKAY must write it,
+    // which the next load of the set shows.
+    write_set(5, 2);
+    refused = 0;
+    for (integer k = 0; k < 16; k = k + 1) begin
+      word = (5 << 4) | k;
+      seq_clear();
+      seq_add(coef_address(word, 0), 1'b1, coef_image[word - 48][31:0], 0);
+      seq_add(coef_address(word, 2), 1'b1, coef_image[word - 48][95:64], 0);
+      seq_run();
+      wait_hclk(1);
+      fork
+        begin
+          wait_clk(k);
+          start_core_reset(20);
+        end
+        begin
+          wait_hclk(4);
+          ahb_write(coef_address(word, 1), coef_image[word - 48][63:32], RESP_ANY);
+        end
+      join
+      if (coef_word[word] !== coef_image[word - 48])
+        refused = refused + 1;
+      wait (!reset_busy);
+      wait_status(STATUS_READY, 1'b1, 40);
+    end
+    if (refused == 0 || refused == 16)
+      fail($sformatf("%0d of 16 commits refused, the trials missed the end of the reset", refused));
+    wait_credits(CREDIT_DEADLINE);
+    select_set(5);
+    enable_segment(-1);
+    send(200);
+    finish_segment();
   endtask
 
   task automatic run_ahb_reset();
@@ -2086,6 +2181,18 @@ module recombiner_tb;
         wait_clk(50);
         ahb_reset(6);
         check_register(ADDR_CTRL);
+      end
+    join
+    check_all_registers();
+
+    // A master that leaves reset with the slave drives its first address
+    // phase at the first hclk edge after hresetn rises. The slave takes it
+    // while its own reset is still held and answers it after the refill.
+    fork
+      ahb_reset(5);
+      begin
+        wait (hresetn === 1'b0);
+        check_all_registers();
       end
     join
     check_all_registers();
