@@ -1,0 +1,130 @@
+# Top flow: recombiner through ORFS, with the tiles as hardened blocks
+
+TOP_DIR     := build/top
+TOP_RESULTS := $(TOP_DIR)/results
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_LOGS    := $(TOP_DIR)/logs
+TOP_STAMPS  := $(TOP_DIR)/stamps
+TOP_CONFIG  := flow/recombiner/config.mk
+TOP_CORES   ?= 4
+
+TOP_RTL := rtl/recombiner_params.vh $(filter-out rtl/recombiner_tile%,$(sort $(wildcard rtl/recombiner*.v)))
+TOP_SDC := constraints/recombiner.func.sdc constraints/recombiner.shift.sdc
+TOP_TCL := $(wildcard flow/recombiner/*.tcl) flow/lib/parasitics.tcl flow/lib/connect_supplies.tcl \
+           scripts/scan_stitch.tcl
+
+# Tile views
+# The tile flow writes them (tile-views). TOP_TILE_* can point elsewhere,
+# for example at the views of an earlier tile run.
+TOP_TILE_LEF      ?= $(TILE_LEF)
+TOP_TILE_LIB_SLOW ?= $(TILE_LIB_SLOW)
+TOP_TILE_LIB_FAST ?= $(TILE_LIB_FAST)
+TOP_TILE_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+
+# Cells
+# As in the tile: no DFFHQx4, which has no scan twin, and no SLVT in synthesis.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL
+
+TOP_ORFS = $(ORFS_MAKE) \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+  FLOW_ROOT=$(CURDIR) \
+  WORK_HOME=$(abspath $(TOP_DIR)) \
+  RESULTS_DIR=$(abspath $(TOP_RESULTS)) \
+  REPORTS_DIR=$(abspath $(TOP_REPORTS)) \
+  LOG_DIR=$(abspath $(TOP_LOGS)) \
+  OBJECTS_DIR=$(abspath $(TOP_DIR)/objects) \
+  TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+  TILE_LIB_SLOW=$(abspath $(TOP_TILE_LIB_SLOW)) \
+  TILE_LIB_FAST=$(abspath $(TOP_TILE_LIB_FAST)) \
+  NUM_CORES=$(TOP_CORES)
+
+TOP_SETTINGS = $(TOP_DONT_USE) $(FLOW_HOME)
+
+# Stage inputs
+$(TOP_STAMPS)/synth: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE_VIEWS),$(TOP_SYNTH_DONT_USE) $(FLOW_HOME))
+$(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb FORCE
+	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL),$(TOP_SETTINGS))
+$(TOP_STAMPS)/global_place: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL),$(TOP_SETTINGS))
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL),$(TOP_SETTINGS))
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL),$(TOP_SETTINGS))
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL),$(TOP_SETTINGS))
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL),$(TOP_SETTINGS))
+
+# Stages
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/global_place
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-cts
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-route
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-finish do-gds
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-clean
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+
+top-clean:
+	rm -rf $(TOP_DIR)
+
+# Reports
+# The stage report of the flow library, in both modes, on the placed top
+TOP_REPORT_ODB ?= $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESULTS)/3_3_place_gp.odb)
+TOP_MODES := func shift
+
+.PHONY: top-report
+top-report:
+	@for mode in $(TOP_MODES); do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/stage_report.tcl RUN_LOG_NAME_STEM=report_$$mode \
+	    REPORT_ODB=$(abspath $(TOP_REPORT_ODB)) REPORT_MODE=$$mode \
+	    REPORT_SDC=$(abspath constraints/recombiner.$$mode.sdc) || exit 1; \
+	done
+
+# Floorplan and scan targets of both levels
+# Each level is judged on its latest placed database and its flow settings.
+# The second target feeds the check a tile with a pin on the wrong edge and
+# passes only when the check fails on that pin.
+TOP_CHECK = openroad -python -exit scripts/check_floorplan.py
+TOP_CHECK_LEVELS ?= tile top
+TOP_BAD_CASE := tests/cases/tile_pin_on_north_edge.def
+
+.PHONY: top-floorplan-check top-floorplan-check-bad
+top-floorplan-check:
+	@status=0; \
+	for level in $(TOP_CHECK_LEVELS); do \
+	  case $$level in \
+	    tile) $(TOP_CHECK) --level tile --results $(TILE_RESULTS) --config $(TILE_CONFIG) || status=1 ;; \
+	    top) $(TOP_CHECK) --level top --results $(TOP_RESULTS) --config $(TOP_CONFIG) || status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
+
+top-floorplan-check-bad:
+	@mkdir -p $(TOP_DIR)
+	@if $(TOP_CHECK) --level tile --config $(TILE_CONFIG) --database $(TOP_BAD_CASE) \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --only "tile pin sides" \
+	    > $(TOP_DIR)/check_bad_case.log 2>&1; then \
+	  echo "floorplan check passed $(TOP_BAD_CASE)"; exit 1; \
+	fi
+	@grep "^FAIL tile pin sides: sample_valid on north edge" $(TOP_DIR)/check_bad_case.log
+
+TOP_HELP = top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-report \
+  top-floorplan-check top-floorplan-check-bad top-clean
