@@ -21,3 +21,44 @@ help:
 	@$(if $(TOP_HELP),echo "$(TOP_HELP)")
 fourstate:
 	scripts/fourstate.sh
+
+# Typical view of the tile, which sign-off reads for power and the top's checks
+TILE_LIB_TYPICAL := $(TILE_RESULTS)/recombiner_tile_typical.lib
+
+.PHONY: tile-view-typical
+tile-view-typical: $(TILE_VIEW_ODB)
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  VIEW_ODB=$(abspath $<) VIEW_SDC=$(abspath constraints/recombiner_tile.func.sdc) \
+	  VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_CORNER=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
+	  VIEW_LIB=$(abspath $(TILE_LIB_TYPICAL))
+
+# Continuous integration
+# The sign-off function checks of both levels run beside the flow.
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_TILE_ODB := $(TILE_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci ci-function-tile ci-function-top ci-flow
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function-tile ci-function-top ci-flow
+
+ci-function-tile:
+	signoff run signoff/recombiner_tile.toml --only $(CI_FUNCTION) -j 3 --out build/signoff/ci-tile-function
+
+ci-function-top:
+	signoff run signoff/recombiner.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci-top-function
+
+ci-flow:
+	$(MAKE) --no-print-directory tile-ci NUM_CORES=4
+	$(MAKE) --no-print-directory tile-views tile-view-typical TILE_VIEW_ODB=$(CI_TILE_ODB) NUM_CORES=4
+	signoff run signoff/recombiner_tile.toml --early $(CI_TILE_ODB) -j 4 --out build/signoff/ci-tile-early
+	$(MAKE) --no-print-directory top-global-place TOP_CORES=4
+	signoff run signoff/recombiner.toml --early $(TOP_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ci-top-early
+	$(MAKE) --no-print-directory top-floorplan-check
+	$(MAKE) --no-print-directory top-floorplan-check-bad
+
+# Layout pictures for runs/
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 scripts/layout_picture.tcl
+
+.PHONY: pictures
+pictures:
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/top-place.png PICTURE_RESOLUTION=0.35 $(PICTURE)

@@ -1,5 +1,5 @@
 # Recombiner top level: spine logic, seven SRAMs and eight tiles
-include = "signoff/recombiner.limits.toml"
+include = ["signoff/recombiner.limits.toml", "signoff/recombiner.sources.toml"]
 design = "designs/recombiner.json"
 patience = 4
 
@@ -29,7 +29,7 @@ name = "fakeram_256x128"
 name = "recombiner_tile"
 lef = "build/tile/results/recombiner_tile.lef"
 gds = "build/tile/results/6_final.gds"
-lib = { slow = "build/tile/results/recombiner_tile_slow.lib", fast = "build/tile/results/recombiner_tile_fast.lib" }
+lib = { slow = "build/tile/results/recombiner_tile_slow.lib", typical = "build/tile/results/recombiner_tile_typical.lib", fast = "build/tile/results/recombiner_tile_fast.lib" }
 
 # Sample throughput at the accepted 8-unit size
 [[extra_bench]]
