@@ -2,10 +2,10 @@
 Integration notes
 =================
 
-The recombiner is delivered as one hardened block, ``recombiner``, about 280 x 282 um. Its
-tile, ``recombiner_tile``, is hardened once and placed eight times inside it. The chip places eight
-recombiners, each reading one segment of a record. The block routes signals on M1 to M7
-and uses M8 and M9 for its power mesh.
+The recombiner is delivered as one hardened block, ``recombiner``, of 274.86 x 321.30 um.
+Its tile, ``recombiner_tile``, 60.10 x 110.43 um, is hardened once and placed eight times
+inside it. The chip places eight recombiners, each reading one segment of a record. The
+block routes signals on M1 to M7 and uses M8 and M9 for its power mesh.
 
 Connection
 ==========
@@ -77,26 +77,28 @@ Scan
    * - Chain
      - Clock
      - Contents
-     - Length, approximate
+     - Length (flip-flops)
    * - 0 to 7
      - ``clk``
-     - A share of the top's ``clk`` flip-flops, then both chains of tile k
-     - 3,400 each
+     - 289 or 290 of the top's ``clk`` flip-flops, then chain 0 and chain 1 of tile k
+     - 3,446 or 3,447
    * - 8
      - ``hclk``
      - The AHB-Lite slave
-     - 250
+     - 232
 
-The lengths are estimates from the planned flip-flop counts until the first synthesis. A
-full load of the longest chain takes about 34 us at 100 MHz. ``scan_en`` also turns on all
-clock gates. The reset synchronizers are not in the chains, and ``rst_n`` and ``hresetn``
-should be held high during shift.
+The lengths are those stitched on the placed top. A full load of the longest chain takes
+about 34.5 us at 100 MHz. ``scan_en`` also turns on every clock gate. Only the six
+flip-flops of the three reset synchronizers are left out of the chains, and ``rst_n`` and
+``hresetn`` should be held high during shift.
 
 Power
 =====
 
 The supply pins ``VDD`` and ``VSS`` are on the M9 mesh over the whole block. The feed points
-are the package bumps over the block, entered in the top level's sign-off as power sources.
+are 56 package bumps over the block, 16 um pads on a 40 um checkerboard, entered in the top
+level's sign-off as power sources. The block's IR-drop analysis assumes this pattern and
+has not been run yet, so the chip's bump map must be checked against it.
 The 3% static drop per rail is counted from those feed points, 2.0% in the top level and
 1.0% inside each tile, so the chip's drop up to the bumps is outside the block's budget.
 The SRAMs are taken as 3 mW per 256x32, 5 mW per 256x64 and 8 mW for the 256x128. Their

@@ -217,10 +217,12 @@ The port returns one credit for each beat that leaves its 16-entry FIFO, whether
 was issued or discarded. While the core's enable is low, the FIFO discards one entry a
 cycle and beats that arrive are discarded the same way, each returning its credit.
 
-After a core reset the port holds no credit out. It discards all beats that arrive before
-its first credit pulse, without returning a credit for it, because such beats can be
-answers to reads made before the reset. The first pulse comes no earlier than 32 cycles
-after ``rst_n`` rises, and the 16 credits follow one a cycle.
+After a core reset the port holds no credit out. It discards every beat that arrives
+before its first credit pulse, without returning a credit for it, because such beats can be
+answers to reads made before the reset. The first of its 16 credit pulses leaves 32 ``clk``
+cycles after the synchronized release of the reset, which is 34 cycles after ``rst_n``
+rises at the pin (the reset passes a two-flip-flop synchronizer). The other 15 follow one
+a cycle.
 
 At full rate the port needs a beat back at most 12 cycles after the credit pulse that asked
 for it. A slower controller lowers the rate but loses nothing.
@@ -311,7 +313,9 @@ bits read as zero and writes to them are ignored.
      - LOAD_BUSY
      - RO
      - core
-     - A set load is requested, running, or its swap mark is not yet taken.
+     - A set load is requested or running, or a loaded set's swap mark waits for an even
+       sample. With no input the bit stays 1 after the load, even with ENABLE set, and the
+       set is not in use until the mark is taken.
    * -
      -
      - 2
@@ -376,7 +380,7 @@ Access rules
      - Word written to the coefficient store, staging cleared
    * - Same write, core in reset
      - ERROR after the acknowledge
-     - Nothing written, staging cleared
+     - Nothing written, the store keeps its old word, staging cleared
    * - ``hsize`` other than word, or ``haddr[1:0]`` not zero
      - ERROR
      - None
@@ -413,20 +417,20 @@ Resets
    * - ``rst_n``
      - ``mem_credit`` and ``up_valid`` are low at most two cycles after ``rst_n`` falls. Beats
        at ``mem_valid`` are discarded and ``up_ready`` is ignored. Beats in the block are
-       lost. AHB reads answer as usual with STATUS.CORE_RESET = 1, and writes that need the
-       core answer ERROR.
-     - Beats before the first credit pulse are discarded. The first pulse comes no earlier
-       than 32 cycles after ``rst_n`` rises, then 16 pulses one a cycle. READY rises when
-       the core has fetched its settings. If a set is selected it is reloaded, and the
-       first segment's sample 0 uses it.
+       lost. AHB reads answer as usual with STATUS.CORE_RESET = 1. Settings writes and a
+       COEF write that completes its word answer ERROR with no effect. A COEF write that
+       only stages a part answers OKAY.
+     - Beats are discarded until the first credit pulse, at the time given under Memory read
+       port. READY rises when the core has fetched its settings. If SELECTED is 1 the set is
+       reloaded, and the first segment's sample 0 uses it.
    * - ``hresetn``
      - No transfer is taken. With the master idle, as AHB-Lite requires during reset,
        ``hreadyout`` is high and ``hresp`` OKAY. Both data streams run on with the current
        settings and coefficients.
      - The slave refills CTRL, SET_SELECT with SELECTED, and DELAY0 to DELAY3 from the
-       core's copy. A transfer can start in the first cycle after ``hresetn`` rises. The
-       first transfer is held with ``hreadyout`` low until the refill is done and then
-       answered as usual. The staging word is empty.
+       core's copy. A transfer can start in the first ``hclk`` cycle after ``hresetn``
+       rises. The first transfer is held with ``hreadyout`` low until the refill is done and
+       then answered as usual. The staging word is empty.
 
 If the core is in reset when the slave refills, the registers take their reset values. If
 ``hresetn`` is low when the core fetches its settings, the fetch waits for the refill, so
@@ -494,10 +498,11 @@ Where requests meet
        otherwise OKAY with effect. A settings write that reaches the core before its
        settings fetch is done waits for the fetch and is applied after it, so the write
        wins. A beat at ``mem_valid`` is discarded.
-   * - Access in the first cycle after ``hresetn`` rises
+   * - Access in the first ``hclk`` cycle after ``hresetn`` rises
      - The transfer is taken, although the slave's internal reset is still held by its
        synchronizer for two more edges. It is held with ``hreadyout`` low until the refill
-       is done and then answered normally, with refilled values for reads.
+       from the core's copy is done and then answered normally, with refilled values for
+       reads.
 
 
 Tile ports
@@ -618,6 +623,11 @@ pins ``VDD`` and ``VSS`` are on M6.
      - Timing
    * - Sample rate
      - At most one valid sample a cycle at 16 units, one every two cycles at 8 units.
+   * - Trigger spacing
+     - Two trigger samples at least 32 / MAC_UNITS cycles apart (2 at 16 units, 4 at 8
+       units). ``sample_first`` restarts the index parity, so a sample with
+       ``sample_first`` is a trigger of the even tile and must keep this distance from the
+       last trigger before it.
    * - ``coef_*`` at the pins in cycle t
      - Shadow row ``coef_index`` written at the end of cycle t+1.
    * - Trigger sample (index parity equals ``tile_parity``) at or after a ``sample_swap``
@@ -655,6 +665,6 @@ The block relies on the following and does not check them.
 Rule 2 gives the reset time to pass the synchronizer and the pipelined reset tree to all
 tiles, and lets the controller see it. A read made before the controller entered reset
 arrives at most 12 cycles later, and the controller leaves reset at most 8 cycles after the
-port. Any such beat therefore arrives within 20 cycles of the port's release, inside the
-32 cycles in which the port discards beats, and the first credit pulse finds the controller
-out of reset.
+port. Any such beat therefore arrives within 20 cycles of the port's release, before its
+first credit pulse (see Memory read port), and that pulse finds the controller out of
+reset.

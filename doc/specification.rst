@@ -11,10 +11,10 @@ and the aliased overlap left by mixing. The four recombined bands go to the band
 upconverter.
 
 The block is built in the ASAP7 PDK for a 1.0 GHz core clock at SS, 0.63 V, 100 C. It takes
-one 64-bit memory beat and delivers one 64-bit output beat per cycle. It has about 222,000
-placed cells: eight instances of one hardened tile of about 26,000 cells, 14,000 cells of
-top-level logic, and seven SRAM macros. Ports, registers and protocols are specified in the
-Recombiner Interface.
+one 64-bit memory beat and delivers one 64-bit output beat per cycle. As placed it has
+211,681 standard cells (eight instances of one hardened tile of 25,059 cells, and 11,209
+cells of top-level logic) and seven SRAM macros. Ports, registers and protocols are
+specified in the Recombiner Interface.
 
 
 Function
@@ -87,6 +87,10 @@ beats gives N output beats in order. When enable falls, issue stops at once. Sam
 issued complete and their beats drain to the upconverter. While enable is low the input FIFO
 discards its beats and any that arrive, returning their credits, so no beat of one segment
 can become part of the next.
+
+Between two segments the core's enable stays low for at least one AHB-Lite write, which is
+more than 16 ``clk`` cycles, because the fall and the rise each take a write of CTRL that
+crosses into the core. The tiles and the set loader rely on this gap.
 
 
 Top level
@@ -191,16 +195,18 @@ all outputs are zero.
    * - WAIT
      - The mark was taken at sample m. The shadow registers must stay unchanged until the
        odd tiles have copied them.
-     - When sample m+1 has been issued and ``BROADCAST_LATENCY`` + 2 cycles have passed, or
-       when the segment that carried the mark has ended and none of its samples is still on
-       its way to the tiles: IDLE, or LOADING for a pending request.
+     - When sample m+1 has been issued and the odd tiles have copied the set
+       (``BROADCAST_LATENCY`` + 2 cycles after its issue), or when the core's enable is low and
+       no sample is in flight to the tiles: IDLE, or LOADING for a pending request.
 
 The rules that go with the states are these.
 
 - A request that arrives in IDLE or ARMED starts LOADING at once. One that arrives in
   LOADING or WAIT is kept as one pending request, and the newest set wins.
-- Sample 0 of every segment carries ``sample_swap`` once a set has been loaded since the
-  core reset. The shadow registers then hold the newest complete set.
+- Sample 0 of every segment carries ``sample_swap`` once a load has completed after the
+  last core reset. The shadow registers then hold the newest complete set. A core reset
+  clears this, and the reload that the settings fetch requests when SELECTED is 1 sets it
+  again before sample 0 is issued.
 - Any sample that carries ``sample_swap``, sample 0 included, puts the loader in WAIT with
   m set to that sample. Without this, a load started just after sample 0 could write the
   shadow registers before the odd tiles copy them at sample 1.
@@ -208,6 +214,12 @@ The rules that go with the states are these.
   middle of a segment issue never waits for the loader.
 - The marked sample is always even. The even tile switches before y[m] and the odd tile
   before y[m+1], so each output uses one complete set.
+
+The second way out of WAIT is needed for a segment that ends on the marked sample, because
+sample m+1 then never comes. It is a level test, and it cannot be missed. The last sample
+reaches the tiles ``BROADCAST_LATENCY`` = 5 cycles after its issue, while the enable stays
+low between segments for more than 16 cycles (see Segments). The loader therefore always
+sees enable low with the broadcast empty before the next segment starts.
 
 
 Output buffers
@@ -292,6 +304,15 @@ cycle t + ``TILE_LATENCY``, where TILE_LATENCY = 7 + 32 / MAC_UNITS, which is 9 
 and 11 for 8 units. The tile gives it as a localparam and the top computes the same value
 from the ``RECOMBINER_MAC_UNITS`` define.
 
+Each output keeps the multiply-accumulate units busy for 32 / MAC_UNITS cycles, so two
+trigger samples of one tile must be at least that far apart. Within a segment the index
+parity alternates and issue keeps to its rate, which guarantees it. ``sample_first``
+restarts the parity, however, so sample 0 is a trigger of the even tiles even when the
+previous segment ended on an even sample. The top keeps the two apart because a segment
+boundary takes a change of enable through an AHB-Lite write, which leaves more than 16
+cycles between the last sample of one segment and sample 0 of the next (see Segments). A
+core reset that ends a segment resets the tiles as well.
+
 Coefficients. The shadow and active registers each hold 4 input bands x 8 taps x 12 bits,
 reset to zero and clock-gated through ``recombiner_clock_gate`` with test enable tied to
 ``scan_en``. A word with ``coef_valid`` is written into shadow row ``coef_index`` at E1 of
@@ -343,8 +364,9 @@ Floorplan
 
 The die is an east-west spine between two rows of four tiles. Tiles stand in four columns,
 one per output band. Column b holds band b's even tile in the north row and its odd tile in
-the south row, with channels of 10 um. North tiles are placed R0 and south tiles MX, so all
-tiles have their pins on the edge that faces the spine.
+the south row. The channels between columns are 10.03 to 10.07 um wide and carry only
+wires, and the tile rows abut the spine. North tiles are placed R0 and south tiles MX, so
+all tiles have their pins on the edge that faces the spine.
 
 .. list-table:: Tile instances
    :header-rows: 1
@@ -366,15 +388,17 @@ tiles have their pins on the edge that faces the spine.
      - south
      - MX
 
-The spine is about 96 um tall, which the 84 um coefficient SRAM sets. From west to east it
-holds the memory port registers at the west edge, the input FIFO, the four deskew SRAMs in a
-two by two block, the launch register, the coefficient SRAM and the AHB-Lite slave near the
-middle, the column registers and result collect under each column, the two output buffer
-SRAMs stacked near the east end, and the ``up_`` registers in a strip at the east edge.
+The spine is 96.12 um tall. That is the 84 um coefficient SRAM plus 6 um above and below it
+for the column registers and the wiring to the tile pins, rounded up to whole rows. From
+west to east it holds the memory port registers at the west edge, the input FIFO, the four
+deskew SRAMs in a two by two block, the launch register, the coefficient SRAM and the
+AHB-Lite slave near the middle, the column registers and result collect under each column,
+the two output buffer SRAMs stacked near the east end, and the ``up_`` registers in a strip
+at the east edge.
 
 Each SRAM has its pins on its left edge on M4 and an M1 to M4 blockage over the whole
 macro. In the deskew block the west pair is placed MY and the east pair R0, so both pin
-edges face a 5 um pin channel between them. The output stack is placed R0, facing the
+edges face a 5.03 um pin channel between them. The output stack is placed R0, facing the
 collect and skid logic west of it, and the 65 ``up_`` signals cross it on M6. East-west
 buses run on M6, or on M4 where no macro blocks it, because M7 is vertical in the kit. M7
 carries north-south runs over the tiles.
@@ -384,9 +408,13 @@ clocks, resets and scan on the south edge, entering through the channels between
 tiles.
 
 Inside a tile the history banks and their read multiplexers sit in one fenced region of at
-most 30% of the tile area, at the centre of the tile and a little towards the pin edge. The
-multiply-accumulate units surround it, and every multiply operand register must lie within
-25 um of the region on the routed tile.
+most 30% of the tile area, and every multiply operand register must lie within 25 um of the
+region on the routed tile. A compact fence of that size would leave the multiply-accumulate
+units at the ends of a 110 um tile too far away, so the region is a column down the middle,
+17.0 x 88.3 um (23.4% of the core), with the units on both sides. It is 21 um in from each
+side, and its ends stop short of the core edges by as much as keeps every core corner
+within 24 um of it. The column sits 10 rows (2.7 um) nearer the pin edge, where the samples
+come in. Every operand register then lies within 25 um wherever the placer puts it.
 
 
 Clocking
@@ -439,18 +467,21 @@ Interface, section Resets.
        handshakes. The input FIFO, output buffers, deskew state and tiles are emptied, the
        core's copy of the settings is zero (enable 0, no set selected, delays 0) and the
        coefficient registers are zero. ``mem_credit`` and ``up_valid`` are low and arriving
-       beats are discarded. AHB writes are answered ERROR. The ``hclk`` registers and the
-       coefficient SRAM contents are kept.
-     - The core fetches the whole settings word from the ``hclk`` registers and, if a set is
-       selected, loads it. No sample is issued until both are done, so sample 0 carries
-       ``sample_swap``. The port discards beats for 32 cycles and then returns its 16
-       credits.
+       beats are discarded. Settings writes, and a COEF write that completes its word, are
+       answered ERROR and change nothing. A COEF write that only stages a part answers OKAY.
+       The ``hclk`` registers, SELECTED among them, and the coefficient SRAM contents are
+       kept.
+     - The core fetches the whole settings word from the ``hclk`` registers and, if SELECTED
+       is 1, loads the selected set again. No sample is issued until both are done, so sample
+       0 carries ``sample_swap``. The memory port discards beats until it starts to return
+       its 16 credits, at the time given in the Recombiner Interface.
    * - ``hresetn`` (AHB)
      - The ``hclk`` registers, the staging register and the slave reset. The core keeps
        running with its current settings and coefficients, and both streams continue.
      - The slave refills CTRL, SET_SELECT (with SELECTED) and DELAY0 to DELAY3 from the
-       core's copy before it answers the first access, so the registers read what is in
-       effect.
+       core's copy, so the registers read what is in effect. An access in the first ``hclk``
+       cycle after ``hresetn`` rises is taken and held with ``hreadyout`` low until the
+       refill is done.
 
 The core-side ends of the handshakes reset only from ``hresetn`` synchronized into ``clk``,
 never from ``rst_n``. A core reset in the middle of a request therefore cannot lose or
@@ -466,8 +497,10 @@ Scan
 ====
 
 Scan flip-flops are swapped in and stitched by the project's own script, because the flow's
-scan insertion does not work on this kit. Each chain holds flip-flops of one clock only. The
-reset synchronizer flip-flops keep their asynchronous clear and stay out of the chains.
+scan insertion does not work on this kit. Each chain holds flip-flops of one clock only.
+Every flip-flop becomes an SDFH scan flip-flop except the six of the three reset
+synchronizers, which keep their asynchronous clear and stay out of the chains. In shift
+mode ``scan_en`` is 1, and every clock gate has its test enable on, so all chains shift.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -478,14 +511,14 @@ reset synchronizer flip-flops keep their asynchronous clear and stay out of the 
      - Contents
    * - 0 to 7
      - ``clk``
-     - Chain k runs from ``scan_in[k]`` through a share (about one eighth) of the top's
+     - Chain k runs from ``scan_in[k]`` through the top's share (one eighth) of its own
        ``clk`` flip-flops, then tile k's chain 0 and chain 1, to ``scan_out[k]``.
    * - 8
      - ``hclk``
-     - All ``hclk`` flip-flops of the AHB-Lite slave.
+     - All ``hclk`` flip-flops, in the AHB-Lite slave.
 
-Each tile has two chains of about 1,550 flip-flops. Chain lengths at the top are given in
-the Integration Notes.
+Each tile has two chains, of 1,578 and 1,579 flip-flops. Chain lengths at the top are
+given in the Integration Notes.
 
 
 Power, IR drop and threshold voltages
@@ -494,8 +527,14 @@ Power, IR drop and threshold voltages
 Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. Tiles have M1
 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top has the same lower
 grid in the spine, a macro grid on M5 over each SRAM with stacked vias up to M8, and an M8
-and M9 mesh over the whole die that reaches the tiles' M6 pins through stacked vias. The feed
-points are the package bumps on M9, given to sign-off as power sources.
+and M9 mesh over the whole die, with 1.6 um straps every 8.64 um on both layers. Narrow M7
+straps (0.544 um every 10.8 um) join the mesh to the spine's M6 straps and to the tiles' M6
+supply pins, and leave nine tenths of M7 to signals.
+
+The feed points are 56 package bumps, 16 um pads on a 40 um checkerboard (seven columns by
+eight rows, VDD and VSS alternating). Each bump feeds the M9 straps of its own net that it
+covers, and these points are given to sign-off as power sources. The top's IR-drop run has
+not been made yet, so this bump pattern is an assumption until that run confirms it.
 
 LVT is the primary threshold voltage for flip-flops and clock buffers. SLVT is used only
 where timing needs it and stays at or under 28% of the cells of each level, for the leakage
@@ -639,30 +678,36 @@ Tile area
 
    * - Item
      - Value
-   * - Cells
-     - about 26,000
-   * - Scan flip-flops, with the carry-save product registers
-     - about 3,050
-   * - Cell area
-     - about 2,730 um2
-   * - Starting utilization
-     - 56%
-   * - Tile area, 2,730 / 0.56
-     - about 4,880 um2, for example 60 x 81 um
-   * - History region, at most 30%
-     - about 1,460 um2
+   * - Cell area after synthesis
+     - 3,359 um2
+   * - SDFH swap of 3,157 flip-flops, 0.0729 um2 each
+     - 230 um2
+   * - Cell area with scan
+     - 3,589 um2
+   * - Core at 56%, 3,589 / 0.56
+     - 6,409 um2
+   * - Core as built, 1,093 sites by 403 rows
+     - 59.02 x 108.81 um, 6,422 um2 (55.9%)
+   * - Tile outline, with 0.54 um at the sides and top and 1.08 um at the pin edge
+     - 60.10 x 110.43 um
+   * - History region
+     - 17.0 x 88.3 um, 23.4% of the core
 
-The first synthesis gives the real cell area, and the tile outline follows it at 56%.
+The first estimate, about 2,730 um2 of cells and a tile of 60 x 81 um, was low. We kept
+the 60 um width that the top floorplan was drawn for and let the height follow the
+synthesized area with scan. Both tile sides are whole sites and rows, so the rows of the
+mirrored south tiles stay on the top's row grid. Placed, the tile holds 25,059 cells in
+3,481 um2 (54.2%).
 
-Die estimate
-------------
+Die size
+--------
 
-The width is four tiles and three channels, 4 x 60 + 3 x 10 = 270 um, plus a core margin of
-about 5 um each side, so about 280 um. The height is two tile rows, the spine and two
-channels, 2 x 81 + 96 + 2 x 10 = 278 um, plus a small margin, so about 282 um. The spine is
-then about 270 x 96 um. Its seven macros take about 4,200 um2 and the top's 14,000 cells
-about 1,500 um2, so the spine has room for the repeaters and wide buses of the broadcast
-and the output path.
+The core is four tiles and three channels wide, 4 x 60.10 + 3 x 10.04 = 270.54 um, and two
+tiles and the spine high, 2 x 110.43 + 96.12 = 316.98 um. A margin of 2.16 um (40 sites) on
+each side holds the pins and the ends of the M8 and M9 mesh, which gives a die of
+274.86 x 321.30 um. The spine is then 270.54 x 96.12 um. Its seven macros take about
+4,200 um2 and the top's 11,209 cells about 1,670 um2, so the spine has room for the
+repeaters and wide buses of the broadcast and the output path.
 
 IR drop
 -------
@@ -701,29 +746,36 @@ single-cut stack from M8 to M5 (V7, V6 and V5) is about 8.2 + 8.2 + 11.8 = 28.2 
 kit's via resistances, so a macro drawing I needs at least I x 28.2 / 7 mV stacks on each
 supply net.
 
-.. list-table:: Stacked vias per supply net
+.. list-table:: Stacked vias per supply net (estimates, from the specification's macro power)
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 22 14 22 20 22
 
    * - Macro
      - Power
      - Current at 0.63 V
      - Stacks, at least
+     - Stacks built, fewest
    * - 256x128
      - 8 mW
      - 12.7 mA
      - 52
+     - 120
    * - 256x64
      - 5 mW
      - 7.9 mA
      - 32
+     - 48
    * - 256x32
      - 3 mW
      - 4.8 mA
      - 20
+     - 24
 
-The 256x128 is 84 um tall, so its 52 stacks fit easily on the M5 straps that cross its
-supply stripes. Multi-cut vias of the same total resistance can replace single stacks.
+The power grid script lays one pitch of M5 strap pairs over every SRAM, set by the densest
+need, so each macro gets more stacks than it needs. The last column counts, over each macro,
+the stacks of whichever supply net has fewer. Multi-cut vias of the same total resistance
+could replace single stacks. The macros have a typical-only view, so their currents and the
+drop near them remain estimates until the IR-drop run.
 
 
 Verification
@@ -744,8 +796,12 @@ latency of at most 12 cycles.
      - Sustained stream, measures ``throughput_pct`` (output beats per cycle over a steady
        window) and ``mac_units``, and gives the activity for power. The throughput scaled
        by 16 / MAC_UNITS must be at least 99%.
+   * - ``powerup``
+     - Register and STATUS values after power-up, a segment with no set selected (all
+       outputs zero), and a first load requested after sample 0.
    * - ``stalls``
-     - Random ``up_ready`` and memory latency.
+     - Random ``up_ready`` and memory gaps at read latencies of 1, 6 and 12 cycles, a backlog
+       drained with ``up_ready`` alternating, and a full output buffer.
    * - ``bubbles``
      - Single-cycle input bubbles under ``up_ready`` stalls.
    * - ``switch``
@@ -755,18 +811,24 @@ latency of at most 12 cycles.
      - D_b from 0 to 511, odd and even, with pauses after even beats and odd-length
        segments.
    * - ``segments``
-     - Back-to-back segments, odd lengths, enable cleared with beats queued.
+     - Back-to-back segments, odd lengths, enable cleared with beats queued, and a mark
+       taken by the last sample of a segment.
    * - ``saturation``
      - Full-scale samples and coefficients at both limits.
    * - ``ahb``
-     - Register accesses, error responses, coefficient parts in any order and with waits.
+     - Register accesses, error responses, coefficient parts in any order and with waits,
+       and a commit that waits behind a set load.
    * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic and during AHB writes, controller released 0 and 8
-       cycles apart, an access in the first cycle after.
+     - ``rst_n`` alone in mid-traffic, during a set load and during AHB writes, controller
+       released 0 and 8 cycles apart, an access in the first cycle after, and commits
+       racing the end of the reset.
    * - ``ahb_reset``
-     - ``hresetn`` alone in mid-traffic, readback after the refill, an access in the first
-       cycle after.
+     - ``hresetn`` alone in mid-traffic and during a write, readback after the refill, an
+       access in the first cycle after, and each order of release with the core reset.
 
-The workload run is also built with ``RECOMBINER_MAC_UNITS`` defined as 8. A four-state
-simulation checks that no control output is unknown after reset, and a scan shift
-simulation passes a pattern through each chain.
+The sign-off testbench check also builds the bench with ``RECOMBINER_MAC_UNITS`` defined as
+8 and runs ``workload`` and ``bubbles`` in that build. A four-state simulation in Icarus,
+once for each order of reset release, checks that no control output is unknown after
+reset. The scan shift simulation, which is to pass a pattern through each chain, has not
+been written yet. Until it has, the chains are checked only by the floorplan and scan check
+in continuous integration, which traces every chain from its scan input to its scan output.
