@@ -5,3 +5,4 @@ tile-place-2,uncommitted,detailed placement,60.9,0,-0.5,0.0988,,3488.4
 tile-place-3,uncommitted,detailed placement,62.6,0,-0.6,0.0252,,3481.0
 tile-cts-1,uncommitted,clock tree,30.3,0,-11.0,,,3762.9
 top-floorplan-1,uncommitted,detailed placement,123.8,0,-11.9,0,,58978.6
+top-place-2,uncommitted,detailed placement,41.4,0,-34.0,,,
