@@ -6,13 +6,24 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
 
-# Clocks are propagated from the clock tree stage on
+# Parasitics, then constraints
+# The SDC picks the register nearest the mean clock arrival while it is read,
+# so the parasitics come first. They are read once more after it, because a
+# port load set later is timed wrongly until then.
+proc load_parasitics {} {
+  if {[info exists ::env(REPORT_SPEF)] && [file exists $::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+source $::env(FLOW_ROOT)/flow/lib/parasitics.tcl
+load_parasitics
 if {[regexp {/[4-6]_[^/]*\.odb$} $::env(REPORT_ODB)]} {
   set ::clock_tree_built 1
 }
 source $::env(REPORT_SDC)
-source $::env(FLOW_ROOT)/flow/lib/parasitics.tcl
-estimate_parasitics -placement
+load_parasitics
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

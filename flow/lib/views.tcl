@@ -10,6 +10,20 @@ foreach library $::env([string toupper $::env(VIEW_CORNER)]_LIB_FILES) {
 }
 read_db $::env(VIEW_ODB)
 
+# Parasitics, then constraints
+# The SDC picks the register nearest the mean clock arrival while it is read,
+# so the parasitics come first. They are read again after it, because a port
+# load set later is timed wrongly until then.
+proc load_parasitics {} {
+  if {[info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+source $::env(FLOW_ROOT)/flow/lib/parasitics.tcl
+load_parasitics
+
 # Constraints without the port driver
 # write_timing_model counts the clock port's driving cell into every arc, and
 # the top times its own drivers, so that line is left out here.
@@ -19,13 +33,7 @@ close $file
 regsub -all -line {^\s*set_driving_cell\M.*$} $constraints {} constraints
 set ::clock_tree_built 1
 eval $constraints
-
-source $::env(FLOW_ROOT)/flow/lib/parasitics.tcl
-if {[info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)]} {
-  read_spef $::env(VIEW_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+load_parasitics
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

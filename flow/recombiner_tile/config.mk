@@ -53,16 +53,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW)/place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TILE_FLOW)/detail_place.tcl
 
-# Clock tree
-# Port budgets count from the built tree, so the SDC is read again after
-# CTS and timing is repaired there instead of inside the CTS step. Hold is
-# repaired to 10 ps because flat timing at the top reads a few ps worse
-# inside a block than the block alone.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Repair margins
+# Hold is repaired to 10 ps because flat timing at the top reads a few ps
+# worse inside a block than the block alone.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER     = M2
@@ -70,3 +65,8 @@ export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree and later stages
+# Their settings live in files of their own, so that changing them leaves
+# the earlier stages' stamps alone.
+include $(TILE_FLOW)/cts.mk $(TILE_FLOW)/route.mk

@@ -9,8 +9,16 @@ TILE_CONFIG  := flow/recombiner_tile/config.mk
 
 TILE_RTL := rtl/recombiner_params.vh rtl/recombiner_clock_gate.v $(sort $(wildcard rtl/recombiner_tile*.v))
 TILE_SDC := constraints/recombiner_tile.func.sdc
-TILE_TCL := $(wildcard flow/recombiner_tile/*.tcl) flow/lib/parasitics.tcl flow/lib/connect_supplies.tcl \
-            scripts/scan_stitch.tcl
+
+# Files that each stage reads besides its input database
+TILE_COMMON := $(TILE_CONFIG) $(TILE_SDC) flow/lib/parasitics.tcl flow/lib/connect_supplies.tcl
+TILE_FLOORPLAN_FILES    := $(TILE_COMMON) scripts/scan_stitch.tcl \
+  $(addprefix flow/recombiner_tile/,scan.tcl pins.tcl floorplan.tcl pdn.tcl)
+TILE_GLOBAL_PLACE_FILES := $(TILE_COMMON) scripts/scan_stitch.tcl flow/recombiner_tile/place.tcl
+TILE_PLACE_FILES        := $(TILE_COMMON) flow/recombiner_tile/detail_place.tcl
+TILE_CTS_FILES          := $(TILE_COMMON) \
+  $(addprefix flow/recombiner_tile/,cts.mk cts.tcl clock_balance.tcl detail_place.tcl)
+TILE_ROUTE_FILES        := $(TILE_COMMON) flow/recombiner_tile/route.mk
 
 # Hand-off paths, also read by the top level
 TILE_SYNTH_V := $(TILE_RESULTS)/1_2_yosys.v
@@ -20,6 +28,7 @@ TILE_NETLIST := $(TILE_RESULTS)/6_final.v
 TILE_LEF     := $(TILE_RESULTS)/recombiner_tile.lef
 TILE_LIB_SLOW := $(TILE_RESULTS)/recombiner_tile_slow.lib
 TILE_LIB_FAST := $(TILE_RESULTS)/recombiner_tile_fast.lib
+TILE_LIB_TYPICAL := $(TILE_RESULTS)/recombiner_tile_typical.lib
 
 # The platform sets DONT_USE_CELLS with '=', so it is only overridden from
 # the command line. DFFHQx4 is kept out because the scan swap needs QN flops.
@@ -44,17 +53,19 @@ TILE_SETTINGS = $(TILE_DONT_USE) $(FLOW_HOME)
 $(TILE_STAMPS)/synth: FORCE
 	$(call stamp,$@,$(TILE_RTL) $(TILE_CONFIG) $(TILE_SDC),$(TILE_SYNTH_DONT_USE) $(FLOW_HOME))
 $(TILE_STAMPS)/floorplan: $(TILE_RESULTS)/1_synth.odb FORCE
-	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+	$(call stamp,$@,$< $(TILE_FLOORPLAN_FILES),$(TILE_SETTINGS))
 $(TILE_STAMPS)/global_place: $(TILE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+	$(call stamp,$@,$< $(TILE_GLOBAL_PLACE_FILES),$(TILE_SETTINGS))
 $(TILE_STAMPS)/place: $(TILE_RESULTS)/3_3_place_gp.odb FORCE
-	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+	$(call stamp,$@,$< $(TILE_PLACE_FILES),$(TILE_SETTINGS))
 $(TILE_STAMPS)/cts: $(TILE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
-$(TILE_STAMPS)/route: $(TILE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+	$(call stamp,$@,$< $(TILE_CTS_FILES),$(TILE_SETTINGS))
+$(TILE_STAMPS)/global_route: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TILE_ROUTE_FILES),$(TILE_SETTINGS))
+$(TILE_STAMPS)/route: $(TILE_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< $(TILE_ROUTE_FILES),$(TILE_SETTINGS))
 $(TILE_STAMPS)/final: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TILE_CONFIG) $(TILE_SDC) $(TILE_TCL),$(TILE_SETTINGS))
+	$(call stamp,$@,$< $(TILE_ROUTE_FILES),$(TILE_SETTINGS))
 
 # Stages
 $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth
@@ -67,17 +78,20 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-cts
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global_route
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_1_grt
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
-	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-route
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-finish do-gds
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route tile-final
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-global-route: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.odb
 
@@ -111,16 +125,18 @@ tile-ci: $(TILE_RESULTS)/3_3_place_gp.odb
 
 # Views for the top: LEF and one Liberty file per corner
 # Parasitics come from the final SPEF when the views are written from the
-# final database, and from placement estimates otherwise.
+# final database, and from placement estimates otherwise. The typical view
+# serves power and IR drop at the top.
 TILE_VIEW_ODB ?= $(TILE_ODB)
 TILE_VIEW_SPEF = $(if $(filter $(TILE_ODB),$(TILE_VIEW_ODB)),$(abspath $(TILE_RESULTS)/6_final.spef))
+TILE_VIEW = $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/views.tcl \
+  VIEW_ODB=$(abspath $<) VIEW_SDC=$(abspath constraints/recombiner_tile.func.sdc) \
+  VIEW_SPEF=$(TILE_VIEW_SPEF)
 
 tile-views: $(TILE_VIEW_ODB)
-	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  VIEW_ODB=$(abspath $<) VIEW_SDC=$(abspath constraints/recombiner_tile.func.sdc) \
-	  VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_CORNER=slow \
+	$(TILE_VIEW) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow \
 	  VIEW_LIB=$(abspath $(TILE_LIB_SLOW)) VIEW_LEF=$(abspath $(TILE_LEF))
-	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  VIEW_ODB=$(abspath $<) VIEW_SDC=$(abspath constraints/recombiner_tile.func.sdc) \
-	  VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_CORNER=fast \
+	$(TILE_VIEW) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast \
 	  VIEW_LIB=$(abspath $(TILE_LIB_FAST))
+	$(TILE_VIEW) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' VIEW_LIB=$(abspath $(TILE_LIB_TYPICAL))
