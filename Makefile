@@ -72,3 +72,8 @@ docs:
 	  python3 -m docutils --halt=warning $$file build/doc/$$(basename $$file .rst).html || exit 1; \
 	done
 	@echo "documents built: $(words $(DOCS))"
+
+# Scan shift through every chain of both levels
+.PHONY: scan-shift fourstate
+scan-shift:
+	scripts/scan_shift.sh
