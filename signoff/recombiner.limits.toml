@@ -86,3 +86,8 @@ macro_mw.fakeram_256x128 = 8.0
 figure = "throughput_per_unit_pct"
 value = "bench_throughput_pct * 16 / bench_mac_units"
 min = 99.0
+
+# Outline at RTL freeze: eight tiles at 56% starting utilization, 10 um channels and the spine (274.9 x 321.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 88320.0

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the tile drawn at 56% starting utilization (60.1 x 110.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6640.0
