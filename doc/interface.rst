@@ -643,6 +643,21 @@ The top must not write the shadow registers between a marked sample m and the co
 odd tile at sample m+1, that is until ``BROADCAST_LATENCY`` + 2 cycles after m+1 is issued,
 or until the segment has ended and drained.
 
+The tile reads ``sample_first``, ``sample_swap`` and ``sample_data`` only in a cycle in which
+``sample_valid`` is high, and ``coef_index`` and ``coef_data`` only with ``coef_valid``. In
+any other cycle they can take any value. A ``sample_swap`` without ``sample_valid`` therefore
+marks no sample and leaves no swap pending.
+
+``result_data`` changes only in a cycle in which ``result_valid`` is high, and it holds that
+result until the next one. A reset can change it, so from the first cycle of a reset until
+the first result after it ``result_data`` has no defined value.
+
+The pin register delays ``rst_n`` by one cycle, so the tile takes no sample and no row word
+while ``rst_n`` is low or in the first cycle after it rises. ``result_valid`` is low from
+the second cycle after ``rst_n`` falls, and results still in the pipeline are lost. A reset
+of at least two cycles empties the history, clears the shadow and active coefficient
+registers and drops a pending swap.
+
 
 Integration rules
 =================

@@ -38,6 +38,31 @@ files = ["tb/recombiner_tb.sv"]
 defines = { RECOMBINER_MAC_UNITS = 8 }
 plusargs = ["+test=workload", "+test=bubbles"]
 
+# Design review cases planted back into the RTL, each with the run that covers it
+[[fault]]
+patch = "tests/faults/staging_write_mask.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/output_bank_collision.patch"
+fails = "bench:run/test=bubbles"
+
+[[fault]]
+patch = "tests/faults/deskew_bypass_delay0.patch"
+fails = "bench:run/test=deskew"
+
+[[fault]]
+patch = "tests/faults/deskew_bypass_delay1.patch"
+fails = "bench:run/test=deskew"
+
+[[fault]]
+patch = "tests/faults/armed_switch_reload.patch"
+fails = "bench:run/test=switch"
+
+[[fault]]
+patch = "tests/faults/beats_after_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
 # Resets
 [[crossing]]
 scheme = "reset"

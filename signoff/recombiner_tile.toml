@@ -17,6 +17,14 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# The tile on its own: the parity strap, marks and row words outside their
+# valid cycles, result_data between results, and resets in mid-traffic
+[[extra_bench]]
+top = "recombiner_tile_tb"
+files = ["tb/recombiner_tile_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+tile_parity=0", "+tile_parity=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/recombiner_tile.func.sdc"]

@@ -390,6 +390,8 @@ module recombiner_tb;
   bit mc_reset_n = 1'b0;
   bit port_low_next = 1'b1;
   integer reset_burst = 0;
+  integer burst_start = 0;
+  bit ctrl_reset_ahead = 1'b0;
   integer port_generation = 0;
   integer reset_low_cycles = 0;
   integer release_cycles = 0;
@@ -464,13 +466,19 @@ module recombiner_tb;
       reset_request = 1'b0;
       reset_busy = 1'b1;
       reset_timer = 0;
-      mc_send_left = mc_send_left + reset_burst;
-      reset_burst = 0;
+      burst_start = ctrl_reset_start > reset_burst ? ctrl_reset_start - reset_burst : 0;
+      ctrl_reset_ahead = 1'b1;
     end
     if (reset_busy) begin
+      if (reset_timer == burst_start) begin
+        mc_send_left = mc_send_left + reset_burst;
+        reset_burst = 0;
+      end
       port_low = reset_timer >= port_reset_start && reset_timer < port_reset_end;
       port_low_next = port_low;
       ctrl_low = reset_timer >= ctrl_reset_start && reset_timer < ctrl_reset_end;
+      if (ctrl_low)
+        ctrl_reset_ahead = 1'b0;
       if (port_low && rst_n)
         port_generation = port_generation + 1;
       if (!port_low && !rst_n)
@@ -554,7 +562,7 @@ module recombiner_tb;
         fail("bench controller latency changed with reads in flight");
       pipe_valid[slot] = 1'b1;
       pipe_data[slot] = beat;
-      pipe_stamp[slot] = port_low_next ? -1 : port_generation;
+      pipe_stamp[slot] = port_low_next || ctrl_reset_ahead ? -1 : port_generation;
       index = mc_sent;
       mc_sent = mc_sent + 1;
       if (chance(mc_gap_percent))
@@ -565,7 +573,8 @@ module recombiner_tb;
         mc_hold = 1 + $urandom % 6;
     end
 
-    // Beats read before the port's last reset are never samples
+    // Beats read before the port's last reset, or with credits that the
+    // controller held from before it, are never samples
     mem_valid <= pipe_valid[0];
     mem_data <= pipe_valid[0] ? pipe_data[0] : random_beat();
     if (pipe_valid[0] && pipe_stamp[0] == port_generation && seg_open) begin
@@ -1131,7 +1140,8 @@ module recombiner_tb;
   // Core reset. Lead and lag place the controller's reset before the port's
   // assertion and after its release, and negative values move it the other
   // way.
-  // The controller reads a burst of beats from the cycle the sequence starts.
+  // The controller reads a burst of beats that ends as its own reset starts,
+  // or from the cycle the sequence starts if the burst is longer.
   task automatic core_reset_body(input integer length, input integer lead, input integer lag,
                                  input integer burst);
     integer origin;
@@ -2021,6 +2031,18 @@ module recombiner_tb;
     up_mode = 0;
     wait_clk(60);
     check_rate(300, "after a skewed core reset");
+
+    // The controller enters its own reset 6 cycles after the port's release
+    // and leaves it 8 cycles after, as late as the integration rules allow.
+    // Until then it reads with the credits it held, and the last beats arrive
+    // some 18 cycles after the release, when the settings fetch has set
+    // enable again. The port must drop them, since they come before its
+    // first credit.
+    mc_send_left = 0;
+    wait_credits(200);
+    core_reset(16, -22, 8, 8);
+    send(20000);
+    wait_outputs(200, 2000);
 
     // STATUS and writes while the core is in reset
     start_core_reset(160);
