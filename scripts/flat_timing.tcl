@@ -225,15 +225,43 @@ read_all_parasitics
 # Constraints
 # As in the flow after clock tree synthesis, ::clock_tree_built makes the
 # SDC propagate the clocks and count port budgets from the register nearest
-# the mean arrival. Here the mean is over the top's and all eight tiles'
-# registers, so port paths can differ from the top's timing on the tile's
-# Liberty view.
+# the mean arrival.
 step "constraints"
 set ::clock_tree_built 1
 # The flow frees scan_en for hold repair. Here the functional mode holds it
 # by case analysis, as sign-off does.
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
+
+# Reference register of the port budgets
+# In the top's own timing the tiles and SRAMs are macros, which
+# at_mean_arrival leaves out, so the reference is the register nearest the
+# mean of the top's registers. Linked flat, the tiles' registers outnumber
+# the top's and would move it, so while the SDC is read all_registers gives
+# the top's registers alone.
+set top_registers {}
+foreach cell $top_cells {
+  set library_cell [$cell liberty_cell]
+  if {$library_cell ne "NULL" && ![get_property $library_cell is_memory]} {
+    dict set top_registers $cell 1
+  }
+}
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set found {}
+  foreach object [::sta::flat_all_registers {*}$args] {
+    set instance [expr {[sta::object_type $object] eq "Instance" ? $object : [$object instance]}]
+    if {[dict exists $::top_registers $instance]} {
+      lappend found $object
+    }
+  }
+  return $found
+}
+if {![llength [sta::all_registers -clock_pins]]} {
+  stop "no register clock pin among the top's own cells"
+}
 lassign [captured {source $sdc}] code output result
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
 if {$code} {
   fail "constraints $sdc: $result"
 }
@@ -241,8 +269,11 @@ foreach line [warnings $output] {
   fail "constraints $sdc: $line"
 }
 foreach key [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $key ","] clock pin
-  puts "port budgets of $clock count from $pin"
+  lassign [split $key ","] clock label
+  puts "port budgets of $clock count from $label"
+  if {![dict exists $top_registers [$::clock_arrival::chosen($key) instance]]} {
+    fail "port budgets of $clock count from $label, which is no register of the top"
+  }
 }
 set_propagated_clock [all_clocks]
 
@@ -379,6 +410,15 @@ foreach {check min_max} {setup max hold min} {
     }
     report_checks -path_group $group -path_delay $min_max -group_path_count $path_count \
       -format full_clock_expanded -fields {input_pin slew cap} -digits 1
+  }
+}
+
+# Arrival at each reference register, midway between early and late
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ","] clock label
+  set arrivals [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+  if {[dict exists $arrivals $clock]} {
+    lappend summary [format "flat_reference_%s_ps %.1f" $clock [sta::time_sta_ui [lindex [dict values [dict get $arrivals $clock]] 0]]]
   }
 }
 

@@ -1,14 +1,16 @@
 # Flat timing across the hierarchy: the top with every tile instance linked
 # from the tile's own netlist and SPEF, one sta session per mode and corner
 
-FLAT_DIR := build/flat
+FLAT_DIR ?= build/flat
 FLAT_LOGS ?= $(FLAT_DIR)
 
 # Inputs
-FLAT_TOP_NETLIST  ?= build/top/results/6_final.v
-FLAT_TILE_NETLIST ?= build/tile/results/6_final.v
-FLAT_TOP_SPEF     ?= build/top/results/6_final.spef
-FLAT_TILE_SPEF    ?= build/tile/results/6_final.spef
+# TILE_DIR and TOP_DIR on the command line take them from another run's
+# results, and FLAT_DIR moves the logs.
+FLAT_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+FLAT_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+FLAT_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TILE_SPEF    ?= $(TILE_RESULTS)/6_final.spef
 FLAT_MODES        ?= func shift
 FLAT_CORNERS      ?= slow fast
 FLAT_THREADS      ?= 3
@@ -65,8 +67,8 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 # before the ECO) keeps that SPEF, and any other gets one from placement
 # estimates. The flat run on estimates is marked as such and is never a pass.
 FLAT_DEV := $(FLAT_DIR)/dev
-FLAT_DEV_TILE_ODB ?= $(lastword $(wildcard $(addprefix build/tile/results/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)))
-FLAT_DEV_TOP_ODB  ?= $(lastword $(wildcard $(addprefix build/top/results/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)))
+FLAT_DEV_TILE_ODB ?= $(lastword $(wildcard $(addprefix $(TILE_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)))
+FLAT_DEV_TOP_ODB  ?= $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)))
 
 define FLAT_DEV_EXPORT
 source $$::env(SCRIPTS_DIR)/util.tcl
@@ -117,6 +119,10 @@ flat-timing-dev: flat-dev-inputs
 # A small two-level netlist passes, and each bad input beside it must make
 # the check fail with its own message. The unlinked case reads the top's
 # netlist in place of the tile's, so recombiner_tile is never defined.
+# In the late clock cases the tile's registers are clocked about 95 ps after
+# the top's and outnumber them, and the port budgets count from the mean
+# arrival. The late port meets setup only if that is the mean of all
+# registers, so it must fail from the top's own.
 FLAT_CASE := tests/cases/flat_case
 FLAT_BAD  := $(FLAT_DIR)/bad
 flat_case = ( $(call flat_session,case,slow,$(FLAT_CASE)$(1).sdc,$(FLAT_BAD)/$(2).log,$\
@@ -136,4 +142,11 @@ flat-timing-bad:
 	@grep -q "^FAIL constraints .*port 'up_ready' not found" $(FLAT_BAD)/unmatched.log
 	@! $(call flat_case,_negative_slack,negative_slack,$(FLAT_CASE)_tile.v,)
 	@grep -q '^FAIL setup slack -' $(FLAT_BAD)/negative_slack.log
-	@echo "flat timing failed each bad case: missing net, missing netlist, unlinked tile, unmatched port, negative slack"
+	@$(call flat_case,_mean_arrival,mean_arrival,$(FLAT_CASE)_tile_late_clock.v,_late_clock) \
+	  || { echo "flat timing failed the case with late tile clocks"; exit 1; }
+	@grep -q '^port budgets of clk count from u_\(launch\|collect_[0-7]\)/CLK' $(FLAT_BAD)/mean_arrival.log
+	@! $(call flat_case,_mean_arrival_late_port,late_port,$(FLAT_CASE)_tile_late_clock.v,_late_clock)
+	@grep -q '^port budgets of clk count from u_\(launch\|collect_[0-7]\)/CLK' $(FLAT_BAD)/late_port.log
+	@grep -q '^setup top_to_top 1: slack -[0-9.]* ps, u_collect_3/QN to up_data\[3\]' $(FLAT_BAD)/late_port.log
+	@echo "flat timing failed each bad case: missing net, missing netlist, unlinked tile, unmatched port, negative slack," \
+	  "late port counted from the top's registers"
