@@ -12,6 +12,7 @@ include flow/recombiner_tile/tile.mk
 -include flow/recombiner/top.mk
 include flow/lib/reports.mk
 include flow/lib/flat.mk
+include flow/lib/views.mk
 
 .PHONY: help
 help:
@@ -19,6 +20,7 @@ help:
 	@echo "              tile-cts tile-global-route tile-route tile-eco tile-final"
 	@echo "Tile checks:  tile-ci tile-report tile-region"
 	@echo "Tile views:   tile-views (TILE_VIEW_ODB picks an earlier database)"
+	@echo "Hand-off:     views views-check-bad (into VIEWS_DIR, build/views by default)"
 	@echo "Other:        tile-clean"
 	@$(if $(TOP_HELP),echo "$(TOP_HELP)")
 fourstate:
@@ -47,7 +49,7 @@ ci-flow:
 	signoff run signoff/recombiner.toml --early $(TOP_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ci-top-early
 	$(MAKE) --no-print-directory -j1 top-floorplan-check
 	$(MAKE) --no-print-directory -j1 top-floorplan-check-bad
-	$(MAKE) --no-print-directory -j1 slvt-share-bad ir-report-bad flat-timing-bad
+	$(MAKE) --no-print-directory -j1 slvt-share-bad ir-report-bad flat-timing-bad timing-check-bad
 
 # Whole sign-off
 # Every level from a clean checkout to GDS, the tile's views between them,
@@ -56,9 +58,9 @@ ci-flow:
 # one pass lists every miss. The levels run as separate makes, because the
 # top reads the tile's views when its make starts.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := tile-region slvt-share clock-report ir-report flat-timing scan-shift fourstate top-floorplan-check
-OWN_BAD_CASES := tile-region-bad slvt-share-bad clock-report-bad ir-report-bad flat-timing-bad top-floorplan-check-bad \
-  scan-shift-negative fourstate-negative
+OWN_CHECKS := timing-check tile-region slvt-share clock-report ir-report flat-timing scan-shift fourstate top-floorplan-check
+OWN_BAD_CASES := timing-check-bad tile-region-bad slvt-share-bad clock-report-bad ir-report-bad flat-timing-bad top-floorplan-check-bad \
+  scan-shift-negative fourstate-negative views-check-bad
 
 .PHONY: signoff
 signoff:
@@ -67,6 +69,7 @@ signoff:
 	step $(MAKE) --no-print-directory tile-final NUM_CORES=8; \
 	step $(MAKE) --no-print-directory tile-views NUM_CORES=4; \
 	step $(MAKE) --no-print-directory top-final TOP_CORES=8; \
+	step $(MAKE) --no-print-directory views NUM_CORES=4 TOP_CORES=4; \
 	step signoff run signoff/recombiner_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/recombiner_tile; \
 	step signoff run signoff/recombiner.toml -j $(SIGNOFF_JOBS) --out build/signoff/recombiner; \
 	for target in $(OWN_CHECKS) $(OWN_BAD_CASES); do \

@@ -4,8 +4,9 @@
 # the routed tile was extracted. Both are repaired here once more, and only
 # the nets that the repair touches are routed again. The result is written as
 # the filled database of the finishing stage.
-# Environment: ECO_SPEF, ECO_SDC, ECO_PLACE_TCL (optional, sourced ahead of
-# legalization), and the flow's variables.
+# Environment: ECO_SPEF, ECO_SDC, ECO_CHECKS (optional, a folder of
+# timing_check.tcl results on the routed database), ECO_PLACE_TCL (optional,
+# sourced ahead of legalization), and the flow's variables.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -34,18 +35,62 @@ foreach corner $::env(CORNERS) {
 }
 report_check_types -max_slew -max_capacitance -violators
 
+# Sign-off's reading
+# Each file in ECO_CHECKS holds one mode at one corner, timed with that
+# corner alone and the mode's own case analysis, as sign-off times it. The
+# two-corner session here, with scan_en free, has called a port path met
+# that those sessions did not.
+set hold_margin 8.0
+set check_figures {}
+set listed_holds [dict create]
+if {[info exists ::env(ECO_CHECKS)] && $::env(ECO_CHECKS) ne ""} {
+  set check_files [lsort [glob -nocomplain -directory $::env(ECO_CHECKS) *.txt]]
+  if {![llength $check_files]} {
+    utl::error FLW 939 "ECO: no timing checks in $::env(ECO_CHECKS)"
+  }
+  foreach path $check_files {
+    set corner [lindex [split [file rootname [file tail $path]] _] end]
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+      set fields [split [string trim $line]]
+      switch -- [lindex $fields 0] {
+        setup - hold - slew_violations - capacitance_violations {
+          lappend check_figures [list [file rootname [file tail $path]] {*}$fields]
+        }
+        hold_pin {
+          lassign $fields kind pin slack setup_slack
+          dict lappend listed_holds $pin [list $corner $slack $setup_slack]
+        }
+      }
+    }
+    close $file
+  }
+  foreach figure $check_figures {
+    puts "sign-off reading: [join $figure { }]"
+  }
+}
+
 # Nothing to repair
 # Rerouting on a routed level can stall on markers that the first route did
 # not have, so the routed database passes through untouched when slew and
 # capacitance are within their limits and hold keeps the ECO's margin.
-set hold_margin 8.0
 set repair 0
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-  set repair 1
-}
-foreach corner $::env(CORNERS) {
-  if {[sta::worst_slack -min -corner $corner] < $hold_margin || [sta::worst_slack -max -corner $corner] < 0} {
+if {[llength $check_figures]} {
+  foreach figure $check_figures {
+    lassign $figure check kind value
+    if {($kind eq "setup" && $value < 0) || ($kind eq "hold" && $value < $hold_margin)
+        || ([string match *_violations $kind] && $value > 0)} {
+      set repair 1
+    }
+  }
+} else {
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     set repair 1
+  }
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -min -corner $corner] < $hold_margin || [sta::worst_slack -max -corner $corner] < 0} {
+      set repair 1
+    }
   }
 }
 if {!$repair} {
@@ -88,27 +133,41 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin [expr {$hold_margin + 2}] -setup_margin 0 -verbose
 
-# Listed hold endpoints
-# ECO_HOLD_PINS names a file of endpoint pins that sign-off found short of
-# hold where this stage's own timing did not; each gets a buffer at its pin.
-if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
-  set file [open $::env(ECO_HOLD_PINS)]
-  foreach line [split [read $file] "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string index $name 0] eq "#"} continue
-    set inst [$block findInst [file dirname $name]]
-    if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} {
-      utl::error FLW 937 "ECO: no pin $name"
-    }
-    set iterm [$inst findITerm [file tail $name]]
-    set pin [sta::find_pin "[$inst getName]/[file tail $name]"]
-    lassign [$iterm getAvgXY] found x y
+# Hold endpoints from sign-off's reading
+# Each endpoint that a check session found under the margin gets buffers at
+# its pin, enough for the shortfall at about 10 ps a buffer at FF and 20 at
+# SS, unless its setup slack is under 60 ps, where it is left to the repair.
+set per_buffer {fast 10.0 slow 20.0 typical 14.0}
+dict for {name readings} $listed_holds {
+  set count 0
+  set setup_slack 1e9
+  foreach reading $readings {
+    lassign $reading corner slack setup
+    set delay [expr {[dict exists $per_buffer $corner] ? [dict get $per_buffer $corner] : 10.0}]
+    set count [expr {max($count, int(ceil(($hold_margin + 4.0 - $slack) / $delay)))}]
+    set setup_slack [expr {min($setup_slack, $setup)}]
+  }
+  set count [expr {min($count, 4)}]
+  if {$setup_slack < 60.0} {
+    utl::warn FLW 937 "ECO: $name short of hold with $setup_slack ps of setup slack, left to the repair"
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 938 "ECO: no pin $name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getNet] isDoNotTouch]} {
+    utl::warn FLW 928 "ECO: $name short of hold on a net kept from the resizer"
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
     insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name hold_listed -net_name hold_listed_net
-    utl::info FLW 938 "ECO: buffer at $name"
   }
-  close $file
+  utl::info FLW 936 "ECO: $count buffers at $name"
 }
 
 # Endpoints that hold repair leaves
@@ -136,7 +195,7 @@ for {set round 1} {$round <= 3} {incr round} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name hold_patch -net_name hold_patch_net
   }
-  utl::info FLW 936 "ECO: round $round, [llength $pins] hold endpoints buffered at their pins"
+  utl::info FLW 929 "ECO: round $round, [llength $pins] hold endpoints buffered at their pins"
 }
 
 # Legalization of new and resized cells only

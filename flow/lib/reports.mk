@@ -131,3 +131,15 @@ ir-report-bad:
 	done
 	@grep "^IR FAIL: VDD drops 15.0 mV (2.38%) within 10.0 um of u_sram, limit 2.00%" $(IR_CASES)/over_limit.log
 	@grep "^IR FAIL: VSS.voltage.csv line 4 is not" $(IR_CASES)/unreadable.log
+
+# Timing as sign-off reads it, both levels (tile-timing, top-timing). The bad
+# case passes only when the table fails on check files with one hold miss.
+.PHONY: timing-check timing-check-bad
+timing-check: tile-timing top-timing
+
+timing-check-bad:
+	@mkdir -p $(OWN_REPORTS)
+	@if python3 scripts/timing_summary.py --fail tests/timing/hold_miss > $(OWN_REPORTS)/timing_bad.log 2>&1; then \
+	  echo "timing table passed tests/timing/hold_miss"; exit 1; \
+	fi
+	@grep "^TIMING FAIL: 1 misses" $(OWN_REPORTS)/timing_bad.log

@@ -20,6 +20,7 @@ TOP_TILE_LEF      ?= $(TILE_LEF)
 TOP_TILE_LIB_SLOW ?= $(TILE_LIB_SLOW)
 TOP_TILE_LIB_FAST ?= $(TILE_LIB_FAST)
 TOP_TILE_INSERTION ?= $(basename $(TOP_TILE_LIB_SLOW)).insertion
+TOP_TILE_LIB_TYPICAL ?= $(TILE_LIB_TYPICAL)
 TOP_TILE_GDS ?= $(TILE_GDS)
 TOP_TILE_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST) $(TOP_TILE_INSERTION)
 
@@ -62,7 +63,7 @@ $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL),$(TOP_SETTINGS))
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb FORCE
 	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL) flow/lib/extract.tcl flow/lib/eco.tcl \
-	  flow/recombiner/eco_hold_pins.txt,$(TOP_SETTINGS))
+	  flow/lib/timing_check.tcl $(TOP_TILE_LIB_TYPICAL),$(TOP_SETTINGS))
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/6_1_fill.odb FORCE
 	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL) $(TOP_TILE_GDS),$(TOP_SETTINGS))
 
@@ -81,13 +82,27 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_1_grt
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing as sign-off reads it
+# Each mode at each corner in a session of its own (flow/lib/timing_check.tcl),
+# from the shell variables odb, spef and out.
+TOP_CHECK_TIMING = for mode in $(TOP_MODES); do for corner in slow fast typical; do \
+  $(TOP_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/timing_check.tcl RUN_LOG_NAME_STEM=check_$${mode}_$$corner \
+    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(abspath $(TOP_TILE_LIB_TYPICAL))' \
+    CHECK_CORNER=$$corner CHECK_SDC=$(abspath constraints/recombiner).$$mode.sdc \
+    CHECK_ODB=$$odb CHECK_SPEF=$$spef CHECK_OUT=$$out/$${mode}_$$corner.txt \
+    CHECK_HOLD_MARGIN=8 CHECK_CLOCK_SLEW=60 > /dev/null || exit 1; \
+  done; done
+
 # Repair against extracted wires, as in the tile (flow/lib/eco.tcl)
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 	  EXTRACT_ODB=$(abspath $(TOP_RESULTS)/5_route.odb) EXTRACT_SPEF=$(abspath $(TOP_RESULTS)/5_route.spef)
+	@odb=$(abspath $(TOP_RESULTS)/5_route.odb); spef=$(abspath $(TOP_RESULTS)/5_route.spef); \
+	  out=$(abspath $(TOP_RESULTS))/eco_checks; rm -rf $$out; mkdir -p $$out; $(TOP_CHECK_TIMING)
+	python3 scripts/timing_summary.py $(TOP_RESULTS)/eco_checks
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(FLOW_LIB)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco ECO_SPEF=$(abspath $(TOP_RESULTS)/5_route.spef) \
-	  ECO_SDC=$(abspath constraints/recombiner.func.sdc) ECO_HOLD_PINS=$(abspath flow/recombiner/eco_hold_pins.txt)
+	  ECO_SDC=$(abspath constraints/recombiner.func.sdc) ECO_CHECKS=$(abspath $(TOP_RESULTS))/eco_checks
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-6_final.sdc do-6_report do-gds
 
@@ -109,6 +124,14 @@ top-clean:
 TOP_REPORT_ODB ?= $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESULTS)/3_3_place_gp.odb)
 TOP_REPORT_SPEF = $(if $(filter %/6_final.odb,$(TOP_REPORT_ODB)),$(abspath $(TOP_RESULTS)/6_final.spef))
 TOP_MODES := func shift
+
+# Timing of the final top as sign-off reads it, as a table; fails on a miss
+.PHONY: top-timing
+top-timing:
+	@test -f $(TOP_RESULTS)/6_final.spef || { echo "no $(TOP_RESULTS)/6_final.spef"; exit 1; }
+	@odb=$(abspath $(TOP_RESULTS)/6_final.odb); spef=$(abspath $(TOP_RESULTS)/6_final.spef); \
+	  out=$(abspath $(TOP_REPORTS))/timing; rm -rf $$out; mkdir -p $$out; $(TOP_CHECK_TIMING)
+	python3 scripts/timing_summary.py --fail $(TOP_REPORTS)/timing
 
 .PHONY: top-report
 top-report:

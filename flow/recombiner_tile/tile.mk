@@ -14,12 +14,12 @@ TILE_SDC := constraints/recombiner_tile.func.sdc
 TILE_COMMON := $(TILE_CONFIG) $(TILE_SDC) flow/lib/parasitics.tcl flow/lib/connect_supplies.tcl
 TILE_FLOORPLAN_FILES    := $(TILE_COMMON) scripts/scan_stitch.tcl \
   $(addprefix flow/recombiner_tile/,scan.tcl pins.tcl floorplan.tcl pdn.tcl)
-TILE_GLOBAL_PLACE_FILES := $(TILE_COMMON) scripts/scan_stitch.tcl flow/recombiner_tile/place.tcl
+TILE_GLOBAL_PLACE_FILES := $(TILE_COMMON) scripts/scan_stitch.tcl flow/lib/enable_tree.tcl flow/recombiner_tile/place.tcl
 TILE_PLACE_FILES        := $(TILE_COMMON) flow/recombiner_tile/detail_place.tcl
 TILE_CTS_FILES          := $(TILE_COMMON) \
   $(addprefix flow/recombiner_tile/,cts.mk cts.tcl clock_balance.tcl detail_place.tcl)
 TILE_ROUTE_FILES        := $(TILE_COMMON) flow/recombiner_tile/route.mk flow/recombiner_tile/global_route.tcl
-TILE_ECO_FILES          := $(TILE_ROUTE_FILES) flow/lib/extract.tcl flow/lib/eco.tcl \
+TILE_ECO_FILES          := $(TILE_ROUTE_FILES) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/timing_check.tcl \
   flow/recombiner_tile/eco_place.tcl
 
 # Hand-off paths, also read by the top level
@@ -87,14 +87,29 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global_route
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing as sign-off reads it
+# Each mode at each corner in a session of its own (flow/lib/timing_check.tcl),
+# from the shell variables odb, spef and out.
+TILE_CHECK_TIMING = for mode in $(TILE_MODES); do for corner in slow fast typical; do \
+  $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/timing_check.tcl RUN_LOG_NAME_STEM=check_$${mode}_$$corner \
+    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' CHECK_CORNER=$$corner \
+    CHECK_SDC=$(abspath constraints/recombiner_tile).$$mode.sdc \
+    CHECK_ODB=$$odb CHECK_SPEF=$$spef CHECK_OUT=$$out/$${mode}_$$corner.txt \
+    CHECK_HOLD_MARGIN=8 CHECK_CLOCK_SLEW=60 > /dev/null || exit 1; \
+  done; done
+
 # The ECO repairs against extracted wires and writes the filled database
 # that the finishing stage reads. Extraction runs in a session of its own.
 $(TILE_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/eco
 	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 	  EXTRACT_ODB=$(abspath $(TILE_RESULTS)/5_route.odb) EXTRACT_SPEF=$(abspath $(TILE_RESULTS)/5_route.spef)
+	@odb=$(abspath $(TILE_RESULTS)/5_route.odb); spef=$(abspath $(TILE_RESULTS)/5_route.spef); \
+	  out=$(abspath $(TILE_RESULTS))/eco_checks; rm -rf $$out; mkdir -p $$out; $(TILE_CHECK_TIMING)
+	python3 scripts/timing_summary.py $(TILE_RESULTS)/eco_checks
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(FLOW_LIB)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco ECO_SPEF=$(abspath $(TILE_RESULTS)/5_route.spef) \
-	  ECO_SDC=$(abspath $(TILE_SDC)) ECO_PLACE_TCL=$(abspath flow/recombiner_tile/eco_place.tcl)
+	  ECO_SDC=$(abspath $(TILE_SDC)) ECO_PLACE_TCL=$(abspath flow/recombiner_tile/eco_place.tcl) \
+	  ECO_CHECKS=$(abspath $(TILE_RESULTS))/eco_checks
 $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-6_final.sdc do-6_report do-gds
 
@@ -126,6 +141,14 @@ tile-report:
 	    REPORT_ODB=$(abspath $(TILE_REPORT_ODB)) REPORT_MODE=$$mode REPORT_SPEF=$(TILE_REPORT_SPEF) \
 	    REPORT_SDC=$(abspath constraints/recombiner_tile.$$mode.sdc) || exit 1; \
 	done
+
+# Timing of the final tile as sign-off reads it, as a table; fails on a miss
+.PHONY: tile-timing
+tile-timing:
+	@test -f $(TILE_RESULTS)/6_final.spef || { echo "no $(TILE_RESULTS)/6_final.spef"; exit 1; }
+	@odb=$(abspath $(TILE_RESULTS)/6_final.odb); spef=$(abspath $(TILE_RESULTS)/6_final.spef); \
+	  out=$(abspath $(TILE_REPORTS))/timing; rm -rf $$out; mkdir -p $$out; $(TILE_CHECK_TIMING)
+	python3 scripts/timing_summary.py --fail $(TILE_REPORTS)/timing
 
 tile-region:
 	TILE_ODB=$(TILE_REGION_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/tile_region.tcl
