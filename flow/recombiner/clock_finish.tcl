@@ -1,9 +1,7 @@
-# SRAM clock pins onto the register tree
-# Each SRAM joins the leaf net of the nearest tree buffer that drives
-# flip-flops and no other SRAM, so that it is clocked with the registers
-# around it. Leaves
-# behind a clock gate are passed over, since the SRAMs run on the free clock.
-proc reaches_port_ungated {inst} {
+# Tree buffers of the free-running clocks
+# A leaf is a tree buffer that drives flip-flops. Leaves behind a clock gate
+# are left alone, since their flip-flops must stay behind that gate.
+proc ungated_port {inst} {
   while {1} {
     set net NULL
     foreach iterm [$inst getITerms] {
@@ -12,10 +10,10 @@ proc reaches_port_ungated {inst} {
       }
     }
     if {$net eq "NULL"} {
-      return 0
+      return ""
     }
-    if {[llength [$net getBTerms]]} {
-      return 1
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
     }
     set inst NULL
     foreach iterm [$net getITerms] {
@@ -24,49 +22,107 @@ proc reaches_port_ungated {inst} {
       }
     }
     if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-      return 0
+      return ""
     }
   }
+}
+
+proc distance {location x y} {
+  return [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
 }
 
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || ![reaches_port_ungated $inst]} continue
-  set net NULL
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-    }
-  }
+  if {![string match clkbuf* [$inst getName]]} continue
+  set port [ungated_port $inst]
+  if {$port eq ""} continue
+  set net [[$inst findITerm Y] getNet]
   foreach load [$net getITerms] {
     if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      lappend leaves [list [$inst getLocation] $net]
+      lappend leaves [list [$inst getLocation] $net $port $inst]
       break
     }
   }
 }
 
-# One SRAM a leaf: two on one leaf took its far flip-flop's clock to 66 ps of
-# slew at TT on the first routed top, over the 60 ps that sign-off allows.
-set taken {}
+# Far registers
+# The tree builder can leave a register well away from the rest of its leaf.
+# On top-route-4 one stood 20 um off, with an SRAM 45 um off on the same
+# net, and its clock pin reached 72.8 ps of slew at TT against the 60
+# allowed. A register more than 12 um from its leaf buffer moves to the
+# nearest leaf of the same clock, if that one is nearer.
+set far_limit [ord::microns_to_dbu 12.0]
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf location net port
+  set far {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![string match SDFH* [[[$load getInst] getMaster] getName]]} continue
+    lassign [$load getAvgXY] found x y
+    if {[distance $location $x $y] > $far_limit} {
+      lappend far [list $load $x $y]
+    }
+  }
+  foreach item $far {
+    lassign $item load x y
+    set best $net
+    set best_distance [distance $location $x $y]
+    foreach other $leaves {
+      lassign $other other_location other_net other_port
+      if {$other_port ne $port} continue
+      set other_distance [distance $other_location $x $y]
+      if {$other_distance < $best_distance} {
+        set best $other_net
+        set best_distance $other_distance
+      }
+    }
+    if {$best ne $net} {
+      $load disconnect
+      $load connect $best
+      incr moved
+    }
+  }
+}
+utl::info FLW 952 "clock tree: $moved registers moved to a nearer leaf"
+
+# SRAM clock leaves
+# Each SRAM gets a leaf buffer of its own, placed beside the nearest register
+# leaf of clk and fed from that leaf's input, so the long wire to the SRAM
+# hangs on a buffer of its own. On the first routed top two SRAMs on one
+# register leaf took its far register to 66 ps of slew at TT, and one SRAM
+# 45 um from its leaf did the same on top-route-4. With the buffer at the
+# SRAM instead, the long wire sat on the branch above, and the SRAM leaves
+# came 26 ps after the latest register leaf. The leaf balance below delays
+# these leaves like the register leaves.
+set sram_leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::sram_leaves {}
 foreach iterm $::sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
-    lassign $leaf location net
-    if {$net in $taken} continue
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    lassign $leaf location net port inst
+    if {$port ne "clk"} continue
+    set leaf_distance [distance $location $x $y]
+    if {$leaf_distance < $best_distance} {
+      set best $inst
+      set best_distance $leaf_distance
     }
   }
-  $iterm connect $best
-  lappend taken $best
-  puts [format "Clock tree: %s/clk on %s, %.1f um from its buffer" \
-    [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set sram [$iterm getInst]
+  set name "[string map {/ _} [$sram getName]]_clock"
+  set buffer [odb::dbInst_create $block $sram_leaf_master $name]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend ::sram_leaves [list $buffer $iterm]
+  puts [format "Clock tree: %s/clk on a leaf of its own beside %s, %.1f um away" \
+    [$sram getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Leaves, then tile pins

@@ -61,7 +61,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/lib/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place.tcl
 
 # Clock tree
 # Port budgets count from the built tree, so the SDC is read again after

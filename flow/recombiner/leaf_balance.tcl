@@ -4,7 +4,8 @@
 # every register on a port path within 30 ps of the mean, and in shift mode
 # that is every register, since scan_en reaches them all. Each leaf (a tree
 # buffer or clock gate that drives registers) is delayed at its input until
-# its registers' mean arrival meets that of the latest leaf.
+# its registers' mean arrival meets that of the latest leaf. Each SRAM has a
+# leaf of its own, balanced the same way.
 
 namespace eval leaf_balance {
   variable tolerance 4e-12
@@ -23,7 +24,26 @@ proc leaf_balance::leaves {clock} {
     set root [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
     dict lappend leaves $root $pin
   }
+
+  # SRAM leaves (clock_finish.tcl), one SRAM each
+  foreach leaf $::sram_leaves {
+    lassign $leaf buffer iterm
+    dict set leaves [$buffer findITerm A] [list [leaf_balance::sta_pin $iterm]]
+  }
   return $leaves
+}
+
+proc leaf_balance::sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Registers' arrivals come from the latencies; an SRAM's clock pin is read
+# on its own, since the latencies leave macros out
+proc leaf_balance::arrival {arrivals pin} {
+  if {[dict exists $arrivals clk $pin]} {
+    return [dict get $arrivals clk $pin slow]
+  }
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
 }
 
 proc leaf_balance::measure {leaves} {
@@ -33,7 +53,7 @@ proc leaf_balance::measure {leaves} {
   dict for {root pins} $leaves {
     set total 0.0
     foreach pin $pins {
-      set total [expr {$total + [dict get $arrivals clk $pin slow]}]
+      set total [expr {$total + [leaf_balance::arrival $arrivals $pin]}]
     }
     dict set means $root [expr {$total / [llength $pins]}]
   }
@@ -77,7 +97,14 @@ proc leaf_balance::run {} {
   variable tolerance
   set leaves [leaf_balance::leaves clk]
   set before [leaf_balance::measure $leaves]
-  set target [tcl::mathfunc::max {*}[dict values $before]]
+
+  # The target is the latest register leaf. An SRAM leaf later than that
+  # stays as it is, rather than delaying every register leaf after it.
+  set sram_roots [lmap leaf $::sram_leaves {[lindex $leaf 0] findITerm A}]
+  set target [tcl::mathfunc::max {*}[lmap root [dict keys $before] {
+    if {$root in $sram_roots} continue
+    dict get $before $root
+  }]]
 
   # Buffer delays
   # The leaves that need the most get one buffer each, of a different master,
