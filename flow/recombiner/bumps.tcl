@@ -3,7 +3,8 @@
 # Bumps
 # 16 um pads on a 40 um checkerboard, centred on the die, with VDD where the
 # row and column numbers add up to an even number. Each bump feeds the M9
-# straps of its net that it covers, at three points along each strap.
+# straps of its net that it covers, at points 2 um apart along the 16 um
+# that the pad lies on each strap.
 set bump_pitch 40.0
 set pad 16.0
 
@@ -43,7 +44,7 @@ for {set row 0} {$row < $rows} {incr row} {
       lassign $strap left right bottom top
       set middle [expr {($left + $right) / 2}]
       if {abs($middle - $x) > $pad / 2} continue
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
         set point_y [expr {$y + $offset}]
         if {$point_y < $bottom || $point_y > $top} continue
         lappend points($net_name) [format {["M9", %.3f, %.3f]} $middle $point_y]

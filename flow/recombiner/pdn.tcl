@@ -71,9 +71,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # M6 and M7 straps over the SRAMs
 # A stack straight from M5 to M8 left M6 and M7 pads as tall as the M8 strap
 # is wide, over the deck's 640 nm for M6 (M6.W.2) and short of its V7
-# enclosure (V7.M7.EN.1). The stacks now step through straps as in the spine.
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+# enclosure (V7.M7.EN.1). The stacks now step through straps as in the spine,
+# at twice the spine's density: at the spine's own pitch the deskew SRAMs'
+# pins dropped 13.1 mV (top-route-4), over the top's 12.6 mV share, where the
+# direct stacks had dropped 10.7 mV (top-route-3).
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.078 0.078}
