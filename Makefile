@@ -57,7 +57,10 @@ ci-flow:
 # their bad cases. A step that fails is reported and the rest still run, so
 # one pass lists every miss. The levels run as separate makes, because the
 # top reads the tile's views when its make starts.
+# The run records its figures in runs/signoff.csv, to be committed with it;
+# later runs, CI's and the release's among them, are held to them.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RECORD ?= --record
 OWN_CHECKS := timing-check tile-region slvt-share clock-report ir-report flat-timing scan-shift fourstate top-floorplan-check
 OWN_BAD_CASES := timing-check-bad tile-region-bad slvt-share-bad clock-report-bad ir-report-bad flat-timing-bad top-floorplan-check-bad \
   scan-shift-negative fourstate-negative views-check-bad
@@ -70,8 +73,8 @@ signoff:
 	step $(MAKE) --no-print-directory tile-views NUM_CORES=4; \
 	step $(MAKE) --no-print-directory top-final TOP_CORES=8; \
 	step $(MAKE) --no-print-directory views NUM_CORES=4 TOP_CORES=4; \
-	step signoff run signoff/recombiner_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/recombiner_tile; \
-	step signoff run signoff/recombiner.toml -j $(SIGNOFF_JOBS) --out build/signoff/recombiner; \
+	step signoff run signoff/recombiner_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/recombiner_tile; \
+	step signoff run signoff/recombiner.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/recombiner; \
 	for target in $(OWN_CHECKS) $(OWN_BAD_CASES); do \
 	  step $(MAKE) --no-print-directory $$target; \
 	done; \
