@@ -12,7 +12,9 @@ for the plan as first written, and the specification carries their fixes. A late
 the RTL for reset crossings found RTL-1, whose fix the specification carries as well.
 
 Bench runs are named by their ``+test`` argument, and layout runs by their run record. A row
-is marked open while the run that closes it has not been made.
+is marked open while the run that closes it has not been made. The serious cases (DR-1,
+DR-2, DR-3 at delays 0 and 1, R2-1 and R2-2) are also planted back into the RTL as sign-off
+faults, patches in tests/faults/, and sign-off checks that each one fails its bench run.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +145,9 @@ is marked open while the run that closes it has not been made.
        read latency after release. The controller's read latency is at most 12 cycles and
        ``rst_n`` stays low for at least 16.
      - ``core_reset``, a 16-cycle reset with reads in flight and the controller at 12
-       cycles
+       cycles, and a step whose controller enters its reset 6 cycles after the port's
+       release and leaves it 8 cycles later, so that stale beats arrive once the enable is
+       set again; the fault is planted as ``tests/faults/beats_after_core_reset.patch``
    * - R2-3
      - high
      - After an odd-length segment whose last sample took a mark, the loader waited for a

@@ -2,60 +2,355 @@
 Integration notes
 =================
 
-The recombiner is delivered as one hardened block, ``recombiner``, of 274.86 x 321.30 um.
-Its tile, ``recombiner_tile``, 60.10 x 110.43 um, is hardened once and placed eight times
-inside it. The chip places eight recombiners, each reading one segment of a record. The
-block routes signals on M1 to M7 and uses M8 and M9 for its power mesh.
+The recombiner is delivered as one hardened block, ``recombiner``, which contains eight
+instances of one hardened tile, ``recombiner_tile``, and seven SRAMs. The chip places eight
+recombiners. Each reads one segment of a record from its port of the acquisition memory
+controller and sends its output beats to the band upconverter. The block routes signals on
+M1 to M7 and keeps M8 and M9 for its power mesh. It is instantiated with no parameters, and
+the accepted 8-unit build is selected only at synthesis, by defining ``RECOMBINER_MAC_UNITS``
+as 8.
 
-Connection
-==========
+Every figure below names the run it comes from: tile-route-2 is the signed-off tile,
+top-route-3 the latest top through a whole sign-off run, and top-route-4 the top on the
+current SRAM power grid, whose sign-off run did not finish. Positions are in um from the
+lower-left corner of the level named, as drawn (R0).
 
-The block is instantiated with no parameters. The 8-unit build is selected only at
-synthesis, by defining ``RECOMBINER_MAC_UNITS`` as 8.
 
-.. list-table::
+Outline and pins
+================
+
+.. list-table:: Outlines
    :header-rows: 1
-   :widths: 25 12 63
+   :widths: 18 18 30 12 12 10
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Signals
+     - Supply pins
+     - Run
+   * - ``recombiner``
+     - 274.86 x 321.30
+     - 2.16 to 272.70 by 2.16 to 319.14
+     - M1 to M7
+     - M9
+     - top-route-4
+   * - ``recombiner_tile``
+     - 60.102 x 110.43
+     - 0.54 to 59.562 by 1.08 to 109.89
+     - M1 to M6
+     - M6
+     - tile-route-2
+
+Top level
+---------
+
+The memory port is on the west edge, the upconverter on the east edge and everything else
+on the south edge. The south pins enter through the three channels between the south tiles:
+scan in the west channel, clocks, resets and AHB-Lite control in the middle one, AHB-Lite
+data in the east one. The pin script keeps the side pins on the spine, 4 um clear of the
+tile corners (y 116.59 to 204.71), each south group 0.5 um inside its channel (x 62.76 to
+71.84, 132.94 to 141.96 and 203.07 to 212.14), and ``clk`` within 0.2 um of the middle of
+the south edge. The pin placer
+chooses the order within a group, so the position of each bit is taken from the block's
+DEF. Side pins are on M4 (0.084 x 0.024 um), south pins on M5 (0.024 x 0.084 um), at
+least two tracks apart.
+
+.. list-table:: Top-level pin groups (top-route-4)
+   :header-rows: 1
+   :widths: 30 12 20 38
 
    * - Ports
      - Edge
+     - Position (um)
      - Connect to
-   * - ``mem_valid``, ``mem_data``, ``mem_credit``
+   * - ``mem_valid``, ``mem_data[63:0]``, ``mem_credit``
      - west
-     - This recombiner's read port of the acquisition memory controller
-   * - ``up_valid``, ``up_data``, ``up_ready``
+     - y 141.52 to 204.68
+     - This recombiner's read port of the memory controller
+   * - ``up_valid``, ``up_data[63:0]``, ``up_ready``
      - east
+     - y 148.24 to 174.25
      - The band upconverter input
-   * - ``hsel`` to ``hresp``
+   * - ``scan_en``, ``scan_in[8:0]``
      - south
-     - An AHB-Lite slave port of the fabric, 8 KB of address space
-   * - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
-     - south
-     - Clock and reset distribution
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south
+     - x 62.80 to 63.76
      - The chip's scan controller
+   * - ``scan_out[8:0]``
+     - south
+     - x 71.05 to 71.82
+     - The chip's scan controller
+   * - ``hclk``, ``hresetn``, ``rst_n``, ``hsel``, ``haddr[12:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hready``, ``hreadyout``, ``hresp``
+     - south
+     - x 132.97 to 137.10
+     - Clock and reset distribution, and an AHB-Lite slave port of the fabric with 8 KB
+       of address space
+   * - ``clk``
+     - south
+     - x 137.29
+     - The chip's core clock tree
+   * - ``hwdata[31:0]``, ``hrdata[31:0]``
+     - south
+     - x 203.15 to 209.20
+     - The AHB-Lite slave port
 
 The port budgets, formats and protocols are given in the Recombiner Interface, sections
 Top-level ports, Memory read port and Upconverter stream.
 
-Clocks and resets
+.. list-table:: Tile instances (top-route-4)
+   :header-rows: 1
+   :widths: 20 20 20 25 15
+
+   * - Instance
+     - Column (band)
+     - ``tile_parity``
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_tile_0`` to ``u_tile_3``
+     - 0 to 3
+     - 0
+     - x 2.160, 72.336, 142.464, 212.640; y 208.71
+     - R0
+   * - ``u_tile_4`` to ``u_tile_7``
+     - 0 to 3
+     - 1
+     - x as above; y 2.16
+     - MX
+
+The spine lies between y 112.59 and 208.71. The channels are 10.07, 10.03 and 10.07 um wide,
+west to east.
+
+Tile
+----
+
+Every tile pin is on the pin edge (y = 0 as drawn), on M5, 0.024 x 0.2 um. The north tiles
+stand as drawn, so that edge faces the spine, and the south tiles are mirrored about the x
+axis so that it faces the spine too.
+Bits are in ascending order from west to east, about 0.27 um apart in the west half and
+0.46 um apart in the east half.
+
+.. list-table:: Tile pin groups (tile-route-2, from its LEF)
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Ports
+     - x (um)
+     - Half
+   * - ``coef_valid``, ``coef_index[1:0]``, ``coef_data[95:0]``
+     - 1.12 to 27.56
+     - west
+   * - ``rst_n``, ``tile_parity``, ``scan_en``, ``scan_in[1:0]``
+     - 27.85 to 28.91
+     - west
+   * - ``clk``
+     - 30.06
+     - middle
+   * - ``sample_valid``, ``sample_first``, ``sample_swap``, ``sample_data[39:0]``
+     - 31.26 to 50.27
+     - east
+   * - ``result_valid``, ``result_data[15:0]``
+     - 50.75 to 57.95
+     - east
+   * - ``scan_out[1:0]``
+     - 58.43 to 58.86
+     - east
+
+The tile's ``VDD`` and ``VSS`` pins are its M6 straps (20 of ``VDD`` and 21 of ``VSS``,
+0.288 um wide at a 5.4 um pitch) across the core width. Its data ports have 600 ps outside
+the tile each way, as given in the Recombiner Interface, section Tile ports.
+
+
+Clocks
+======
+
+``clk`` enters at x = 137.29 on the south edge and runs up the middle channel to the root of
+its tree at the centre of the spine. The tree feeds the top's registers, the SRAM clock
+pins and the eight tile ``clk`` pins. Each tile pin is trimmed so that the tile's own
+insertion plus the top's insertion to the pin meets the mean arrival at the top's
+registers. ``hclk`` enters at x = 133.26 and has a small tree of its own in the AHB-Lite
+slave. The two clocks are asynchronous, and no clock leaves the block.
+
+Every port budget counts from the register nearest the mean clock arrival at the block's
+registers. The chip's clock tree should therefore take each clock pin as a sink with the
+insertion delay below, so that the chip's registers on the block's ports are clocked with
+the block's registers.
+
+.. list-table:: Clock insertion delay in ps, propagated clocks with extracted parasitics
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - From the pin to
+     - SS
+     - TT
+     - FF
+     - Run
+   * - the top's ``clk`` registers, mean
+     - 526.3
+     - 394.7
+     - 321.2
+     - top-route-4
+   * - the top's ``clk`` registers, earliest and latest
+     - 506.2, 540.1
+     - 377.8, 407.2
+     - 305.4, 335.6
+     - top-route-4
+   * - the tile ``clk`` pins
+     - 242.5 to 254.6
+     - 182.2 to 191.8
+     - 148.1 to 156.6
+     - top-route-4
+   * - inside a tile, from its ``clk`` pin to its registers, mean
+     - 271.4
+     - 201.0
+     - 161.2
+     - tile-route-2
+   * - the SRAM clock pins (estimates)
+     - 533.1 to 562.7
+     - 401.5 to 424.1
+     - 326.0 to 346.5
+     - top-route-4
+   * - the ``hclk`` registers, mean
+     - 193.2
+     - 145.2
+     - 118.9
+     - top-route-4
+   * - the top's ``clk`` registers, mean
+     - 532.9
+     - not measured
+     - 323.4
+     - top-route-3
+   * - the ``hclk`` registers, mean
+     - 193.3
+     - not measured
+     - 118.8
+     - top-route-3
+
+Each arrival is midway between its early and late value. The top-route-4 figures were
+measured on its routed database in one timing session per corner, with the block's
+functional constraints (a BUFx4_ASAP7_75t_L driving each input) and the tile's timing views
+of tile-route-2. The top-route-3 figures are the project's clock report on that database.
+The tile figure is the one its timing views carry, measured with the tile's ``clk`` pin
+driven by a BUFx12_ASAP7_75t_L, as the top's tree drives it. At SS in top-route-4 a tile pin
+plus the tile's insertion gives 513.9 to 526.0 ps, within 12.4 ps of the top registers'
+mean.
+
+
+Port budgets
+============
+
+The table gives the delay outside the block that the chip must keep, counted from the
+block's reference clock edge. A minimum of 0 means that an input must not change before
+that edge, and that an output may change right after it, so any hold margin that the
+chip's capturing register needs comes from the chip's side of the path.
+
+.. list-table:: External delay allowed at each port (ps, maximum and minimum)
+   :header-rows: 1
+   :widths: 36 12 14 14 24
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Mode
+   * - ``mem_valid``, ``mem_data``
+     - ``clk``
+     - 650, 0
+     -
+     - ``func``
+   * - ``mem_credit``
+     - ``clk``
+     -
+     - 650, 0
+     - ``func``
+   * - ``up_ready``
+     - ``clk``
+     - 450, 0
+     -
+     - ``func``
+   * - ``up_valid``, ``up_data``
+     - ``clk``
+     -
+     - 450, 0
+     - ``func``
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - ``hclk``
+     - 2000, 0
+     -
+     - ``func``
+   * - ``hreadyout``, ``hrdata``, ``hresp``
+     - ``hclk``
+     -
+     - 2000, 0
+     - ``func``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
+     - ``clk``
+     - 500, 0
+     - 500, 0
+     - ``func`` (50% of the period)
+   * - ``scan_in[8]``, ``scan_out[8]``, ``scan_en``
+     - ``hclk``
+     - 2000, 0
+     - 2000, 0
+     - ``func`` (50% of the period)
+   * - every port
+     - ``clk`` or ``hclk``
+     - 4000, 0
+     - 4000, 0
+     - ``shift`` (40% of 10 ns)
+   * - ``rst_n``, ``hresetn``
+     - none
+     - 1000 to the synchronizers, no hold check
+     -
+     - both
+
+Every input is taken as driven by a BUFx4_ASAP7_75t_L, and every output drives 4 fF. Both
+clocks carry 30 ps of setup and 8 ps of hold uncertainty, with 5% on-chip variation. The
+SDC of each mode (``recombiner.func.sdc`` and ``recombiner.shift.sdc``) reads the sign-off
+command's ``sdc.tcl``, which picks the reference register nearest the mean arrival. The
+specification derives what these budgets leave inside the block, in its section Port
+budgets.
+
+The scan inputs have the least hold margin. Top-route-3 met every port budget in sign-off,
+although flat timing across the hierarchy missed hold from ``scan_in[7]`` by 0.2 ps at FF.
+Top-route-4 missed hold from ``scan_in[3]`` by 8.5 ps at SS.
+
+
+Memory controller
 =================
 
-``clk`` is 1.0 GHz and ``hclk`` 250 MHz, asynchronous to each other. In scan shift both run
-at 100 MHz. Each clock has a separate tree inside the block, and no clock leaves it.
+The port works on credits. The block relies on the following and does not check them.
 
-``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously. Each is
-synchronized inside the block, and either may be asserted alone. What each does is given in
-the Recombiner Interface, section Resets.
+.. list-table:: What the memory controller must do
+   :header-rows: 1
+   :widths: 30 70
 
-Integration rules
-=================
-
-The rules that the memory controller, software and the upconverter must keep are
-listed in the Recombiner Interface, section Integration rules. They cover the controller's
-credit count at reset, its release skew and read latency, the shortest ``rst_n`` pulse and
-the start of a segment.
+   * - Item
+     - Rule
+   * - Credits
+     - The controller holds at most 16 credits for this port and sends one beat at
+       ``mem_valid`` for each, at most one a cycle. It never sends a beat without a credit.
+   * - Read latency
+     - For full rate each beat arrives at most 12 cycles after the ``mem_credit`` pulse that
+       asked for it. A latency of L cycles gives 16 / (L + 4) of full rate, for example 80% at
+       L = 16.
+   * - Reset
+     - The controller resets its credit count for this port to zero on the same ``rst_n`` and
+       leaves reset at most 8 cycles after the port. ``rst_n`` stays low for at least 16
+       ``clk`` cycles, with ``clk`` running.
+   * - Beats in flight at a reset
+     - The port discards every beat until its first credit pulse, which leaves 34 cycles
+       after ``rst_n`` rises at the pin. The other 15 pulses follow one a cycle. A beat that
+       answers a read made before the reset arrives within 12 + 8 = 20 cycles of the port's
+       release, so it is discarded and never returns a credit.
+   * - Start of a segment
+     - Only after every beat of the previous segment has been issued or discarded, so that
+       the controller holds all 16 credits again, and after STATUS.ENABLE_ACTIVE shows the
+       new enable.
+   * - Enable gap
+     - CTRL.ENABLE stays low for at least one AHB-Lite write between two segments, which
+       is more than 16 ``clk`` cycles. The tiles and the set loader rely on this gap. The
+       procedure below always gives it.
 
 A segment is started as follows.
 
@@ -65,47 +360,178 @@ A segment is started as follows.
 4. Start sending the segment's beats.
 
 There is no need to wait for STATUS.LOAD_BUSY, because the block holds sample 0 until the
-selected set is loaded.
+selected set is loaded. The other rules for the upconverter and software are listed in the
+Recombiner Interface, section Integration rules.
+
+
+Resets
+======
+
+``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously. Each is
+released through a synchronizer inside the block, and either may be asserted alone. The
+clock of each domain must run while its reset is low. During scan shift both resets are
+held high. The six flip-flops of the three reset synchronizers keep their asynchronous
+clear and stay off the scan chains.
+
+.. list-table:: A reset of one domain alone, as the chip sees it
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - ``mem_credit`` and ``up_valid`` fall within two cycles, and a beat offered to the
+       upconverter is abandoned. Beats at ``mem_valid`` are discarded. AHB-Lite reads answer
+       as usual with STATUS.CORE_RESET = 1, while settings writes and completing COEF writes
+       answer ERROR and change nothing.
+     - Beats are discarded until the first credit pulse. The core fetches its settings and,
+       if a set is selected, loads it again before it issues sample 0.
+   * - ``hresetn``
+     - The slave takes no transfer. Both streams run on with the current settings and
+       coefficients.
+     - The slave refills its registers from the core. An access in the first ``hclk`` cycle
+       is held with ``hreadyout`` low until the refill is done.
+
+The cycle-by-cycle behaviour is given in the Recombiner Interface, section Resets.
+
 
 Scan
 ====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 40 30
+There are nine chains. Chain k (0 to 7) runs from ``scan_in[k]`` through a share of the top's
+``clk`` flip-flops, then through chain 0 and chain 1 of tile k, to ``scan_out[k]``. Chain 8
+holds the ``hclk`` flip-flops of the AHB-Lite slave.
 
-   * - Chain
+.. list-table:: Chain lengths in flip-flops
+   :header-rows: 1
+   :widths: 16 12 18 26 14 14
+
+   * - Chains
      - Clock
-     - Contents
-     - Length (flip-flops)
-   * - 0 to 7
+     - Top flip-flops
+     - Tile flip-flops
+     - Length
+     - Output
+   * - 0, 2, 3, 4, 5
      - ``clk``
-     - 289 or 290 of the top's ``clk`` flip-flops, then chain 0 and chain 1 of tile k
-     - 3,446 or 3,447
+     - 290
+     - 1,578 + 1,579
+     - 3,447
+     - inverted
+   * - 1, 6, 7
+     - ``clk``
+     - 291
+     - 1,578 + 1,579
+     - 3,448
+     - true
    * - 8
      - ``hclk``
-     - The AHB-Lite slave
      - 232
+     -
+     - 232
+     - true
 
-The lengths are those stitched on the placed top. A full load of the longest chain takes
-about 34.5 us at 100 MHz. ``scan_en`` also turns on every clock gate. Only the six
-flip-flops of the three reset synchronizers are left out of the chains, and ``rst_n`` and
-``hresetn`` should be held high during shift.
+The top's shares come from top-route-4 and the tile chains from tile-route-2, both counted
+on the routed databases. Each stage is an SDFH flip-flop, whose only output QN drives the
+next scan input, so a bit is inverted once per flip-flop. A bit that passes an odd number
+of flip-flops leaves inverted, as the last column shows. No inverter lies between the
+stages.
+
+In shift ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate is held open by
+its test enable. A full load of the longest chain takes 3,448 cycles, about 34.5 us. In
+``func``, ``scan_en`` must be low.
+
 
 Power
 =====
 
-The supply pins ``VDD`` and ``VSS`` are on the M9 mesh over the whole block. The feed points
-are 56 package bumps over the block, 16 um pads on a 40 um checkerboard, entered in the top
-level's sign-off as power sources. The block's IR-drop analysis assumes this pattern and
-has not been run yet, so the chip's bump map must be checked against it.
-The 3% static drop per rail is counted from those feed points, 2.0% in the top level and
-1.0% inside each tile, so the chip's drop up to the bumps is outside the block's budget.
-The SRAMs are taken as 3 mW per 256x32, 5 mW per 256x64 and 8 mW for the 256x128. Their
-views are typical only, so the drop figures near them are estimates.
+``VDD`` and ``VSS`` are the straps of the M8 and M9 mesh, which covers the whole block. On
+both layers each net has a 1.6 um strap every 8.64 um. ``VDD`` straps are centred on
+multiples of 8.64 um from the die origin, and ``VSS`` straps lie halfway between them. M8 runs
+east to west and M9 north to south. Narrow M7 straps (0.544 um every 10.8 um) take the
+current down to the spine's M6 straps and to the tiles' M6 supply pins. Over each SRAM,
+via stacks step from M8 through M7 and M6 straps to an M5 grid on the macro's M4 supply
+pins (top-route-4).
+
+The feed points are 56 bumps over the block, 16 um pads on a 40 um checkerboard of seven
+columns and eight rows. The bump of column i and row j (both from 0) is centred at
+x = 17.43 + 40i, y = 20.65 + 40j, and it is ``VDD`` when i + j is even, so the south-west
+bump is ``VDD``. Each bump feeds the M9 straps of its own net that lie under it, at its
+centre and 6 um above and below. That gives 156 feed points per net (top-route-4), which
+the top's sign-off takes as power sources. The block's IR drop holds only for this
+pattern, so a different bump map of the chip needs a new IR-drop run.
+
+The 3% static drop per rail is shared out between the levels, because the drop through the
+top's grid to a tile's pins adds to the drop inside the tile. The chip's drop up to the
+bumps is outside the block's budget.
+
+.. list-table:: Static IR drop, as a share of the 0.63 V supply
+   :header-rows: 1
+   :widths: 30 10 14 34 12
+
+   * - Part
+     - Share
+     - Limit
+     - Worst drop
+     - Run
+   * - Tile, from its M6 pins to its cells
+     - 1.0%
+     - 6.3 mV
+     - ``VDD`` 2.50 mV (0.40%), ``VSS`` 2.44 mV (0.39%)
+     - tile-route-2
+   * - Top, from the feed points to the tile pins, spine cells and SRAM pins
+     - 2.0%
+     - 12.6 mV
+     - ``VDD`` 10.65 mV (1.69%), ``VSS`` 9.80 mV (1.56%)
+     - top-route-3
+   * - Top, as above
+     - 2.0%
+     - 12.6 mV
+     - ``VDD`` 13.08 mV (2.08%), ``VSS`` 12.74 mV (2.02%), over the share
+     - top-route-4
+
+The drops come from sign-off's static analysis with the workload's power at TT, read by
+the project's IR report. Sign-off solves at 0.70 V and judges the drop against that, so it
+passed both top runs (1.52% and 1.87% of 0.70 V at worst). In both top runs the worst drop
+lies at the supply pins of the deskew SRAMs near the west end. The grid of top-route-4, with
+its SRAM stacks stepped through M6 and M7 straps, is over the top's share by 0.5 mV on
+``VDD`` and 0.1 mV on ``VSS``, and the release run must bring it back within 12.6 mV.
+
+With the workload the block draws 164.7 mW at TT (top-route-3), of which each tile takes
+13.24 mW (tile-route-2) and the SRAMs are taken at 30 mW.
+
+
+SRAMs
+=====
+
+The kit gives its SRAMs as abstract views only: a LEF with the pins on one edge on M4 and an
+M1 to M4 blockage over the macro, and one typical timing view. The block's GDS therefore
+holds each SRAM as an empty cell named after its macro (``fakeram7_256x32``,
+``fakeram_256x64`` and ``fakeram_256x128``) at its placed position, and the chip must merge
+the SRAM layouts in. The block's DRC sees nothing inside them.
+
+These figures rest on the typical view and are estimates:
+
+- the timing of every path to and from an SRAM pin at every corner, because the same
+  typical delays are used at SS and FF, with 10% derate in place of the 5% of the cells
+  (deskew reads and writes, coefficient commits and set loader reads, output buffer writes
+  and reads),
+- the clock arrival at the SRAM clock pins in the table under Clocks,
+- the power taken for the macros (3 mW per 256x32, 5 mW per 256x64, 8 mW for the
+  256x128), and with it the IR drop beside them and the number of stacked vias in their
+  grid.
+
+When the chip's SRAMs come with views of their own, the top is timed again with them at
+every corner and the IR drop beside the SRAMs is run again.
+
 
 Hand-off views
 ==============
 
-The build produces the block's GDS, LEF, Liberty, netlist, SPEF and SDC by mode (``func``
-and ``shift``).
+The tile's build writes its GDS, netlist and SPEF, its LEF abstract, and timing models at
+the slow, typical and fast corners, each with its mean register insertion beside it. The
+top's build writes its GDS (the tile's layout merged in, the SRAMs as empty cells), DEF,
+netlist and SPEF. The SDC of each mode is in the repository's constraints folder. The flow
+does not write an abstract or a timing model of the whole block yet, so the chip takes the
+pin positions from the DEF and times the block from its netlist and SPEF.

@@ -11,9 +11,9 @@ and the aliased overlap left by mixing. The four recombined bands go to the band
 upconverter.
 
 The block is built in the ASAP7 PDK for a 1.0 GHz core clock at SS, 0.63 V, 100 C. It takes
-one 64-bit memory beat and delivers one 64-bit output beat per cycle. As placed it has
-211,681 standard cells (eight instances of one hardened tile of 25,059 cells, and 11,209
-cells of top-level logic) and seven SRAM macros. Ports, registers and protocols are
+one 64-bit memory beat and delivers one 64-bit output beat per cycle. It holds eight
+instances of one hardened tile, the top-level logic and seven SRAM macros, about 204,000
+logic cells in all, counted under Sizes and margins. Ports, registers and protocols are
 specified in the Recombiner Interface.
 
 
@@ -364,9 +364,10 @@ Floorplan
 
 The die is an east-west spine between two rows of four tiles. Tiles stand in four columns,
 one per output band. Column b holds band b's even tile in the north row and its odd tile in
-the south row. The channels between columns are 10.03 to 10.07 um wide and carry only
-wires, and the tile rows abut the spine. North tiles are placed R0 and south tiles MX, so
-all tiles have their pins on the edge that faces the spine.
+the south row. The channels between columns carry only wires, and the tile rows abut the
+spine. North tiles are placed R0 and south tiles MX, so all tiles have their pins on the
+edge that faces the spine. The sizes of the tile, the channels, the spine and the die are
+derived under Sizes and margins.
 
 .. list-table:: Tile instances
    :header-rows: 1
@@ -388,13 +389,11 @@ all tiles have their pins on the edge that faces the spine.
      - south
      - MX
 
-The spine is 96.12 um tall. That is the 84 um coefficient SRAM plus 6 um above and below it
-for the column registers and the wiring to the tile pins, rounded up to whole rows. From
-west to east it holds the memory port registers at the west edge, the input FIFO, the four
-deskew SRAMs in a two by two block, the launch register, the coefficient SRAM and the
-AHB-Lite slave near the middle, the column registers and result collect under each column,
-the two output buffer SRAMs stacked near the east end, and the ``up_`` registers in a strip
-at the east edge.
+From west to east the spine holds the memory port registers at the west edge, the input
+FIFO, the four deskew SRAMs in a two by two block, the launch register, the coefficient
+SRAM and the AHB-Lite slave near the middle, the column registers and result collect under
+each column, the two output buffer SRAMs stacked near the east end, and the ``up_``
+registers in a strip at the east edge.
 
 Each SRAM has its pins on its left edge on M4 and an M1 to M4 blockage over the whole
 macro. In the deskew block the west pair is placed MY and the east pair R0, so both pin
@@ -430,10 +429,11 @@ pins, with the SRAM clock pins held back, and balances each tile pin with the lo
 path of the tile's timing view. Each SRAM clock pin then joins the leaf of the register tree
 nearest to it, so that an SRAM is clocked with the registers around it. Last, each tile pin is
 trimmed against the tile's mean register insertion, which the tile's views give as a figure of
-its own (about 284 ps at SS): a late pin moves above a delay buffer of its branch, and an early
-one gets the buffer in front of it that brings it nearest. Inside the tile, each gated branch
-is delayed at its root until its mean arrival meets that of the latest branch, which holds the
-tile's registers within about 15 ps of their mean at SS.
+its own (271.4 ps at SS in tile-route-2): a late pin moves above a delay buffer of its branch,
+and an early one gets the buffer in front of it that brings it nearest. Inside the tile, each
+gated branch is delayed at its root until its mean arrival meets that of the latest branch,
+which holds the tile's registers between 15.2 ps before and 21.1 ps after their mean at SS
+(tile-route-2).
 
 ``hclk`` runs at 250 MHz, asynchronous to ``clk``, and has a small tree of its own in the AHB-Lite
 slave. Each crossing between the two is a request and acknowledge handshake on toggles,
@@ -546,8 +546,8 @@ mode ``scan_en`` is 1, and every clock gate has its test enable on, so all chain
      - ``hclk``
      - All ``hclk`` flip-flops, in the AHB-Lite slave.
 
-Each tile has two chains, of 1,578 and 1,579 flip-flops. Chain lengths at the top are
-given in the Integration Notes.
+Each tile has two chains, of 1,578 and 1,579 flip-flops (tile-route-2). Chain lengths at the
+top are given in the Integration Notes.
 
 
 Power, IR drop and threshold voltages
@@ -562,8 +562,8 @@ supply pins, and leave nine tenths of M7 to signals.
 
 The feed points are 56 package bumps, 16 um pads on a 40 um checkerboard (seven columns by
 eight rows, VDD and VSS alternating). Each bump feeds the M9 straps of its own net that it
-covers, and these points are given to sign-off as power sources. The top's IR-drop run has
-not been made yet, so this bump pattern is an assumption until that run confirms it.
+covers, and these points are given to sign-off as power sources. The drop measured with
+this pattern is given per run in the Integration Notes, section Power.
 
 LVT is the primary threshold voltage for flip-flops and clock buffers. SLVT is used only
 where timing needs it and stays at or under 28% of the cells of each level, for the leakage
@@ -698,45 +698,111 @@ With ``up_ready`` low, issue goes on until 512 places are reserved, so the upcon
 stall for about 490 cycles before the input stops. The FIFO then fills in 16 more cycles and
 the credits stop.
 
-Tile area
----------
+Cell counts
+-----------
+
+.. list-table:: Planned and built size at MAC_UNITS = 16
+   :header-rows: 1
+   :widths: 24 24 14 14 24
+
+   * - Level
+     - Planned
+     - Logic cells
+     - Placed cells
+     - Run
+   * - Tile, each of eight
+     - about 26,000
+     - 24,277
+     - 30,143
+     - tile-route-2
+   * - Top, its own logic
+     - about 9,800 (first estimate 14,000)
+     - 9,811
+     - 16,752
+     - top-route-3
+   * - Whole block
+     - about 222,000 in the first estimate
+     - 204,027
+     - 257,896
+     - tile-route-2, top-route-3
+
+Placed cells add the buffers of the clock trees and of timing and hold repair to the logic
+cells. Tap and fill cells are counted in neither. The first estimate of the top's own logic,
+about 14,000 cells, was high. Built at MAC_UNITS = 16 the top needs about 9,800, and that is
+now its planned size. The design was neither padded towards the first estimate nor cut to
+fit a figure. Of the 18,000 cells between the first estimate of the whole block and the
+built one, about 13,800 come from the eight tiles (each about 1,700 under its estimate) and
+4,200 from the top. The cell ceilings of the sign-off limits, twice the first estimates,
+stay as they are.
+
+Tile outline
+------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 62 38
 
    * - Item
      - Value
-   * - Cell area after synthesis
-     - 3,359 um2
-   * - SDFH swap of 3,157 flip-flops, 0.0729 um2 each
-     - 230 um2
+   * - Cell area after synthesis, 26,191 cells (tile-synth-1, LVT and RVT)
+     - 3,358.6 um2
+   * - SDFH swap, 3,157 flip-flops at 0.0729 um2 each
+     - 230.2 um2
    * - Cell area with scan
-     - 3,589 um2
-   * - Core at 56%, 3,589 / 0.56
-     - 6,409 um2
-   * - Core as built, 1,093 sites by 403 rows
-     - 59.02 x 108.81 um, 6,422 um2 (55.9%)
-   * - Tile outline, with 0.54 um at the sides and top and 1.08 um at the pin edge
-     - 60.10 x 110.43 um
+     - 3,588.8 um2
+   * - Core at 56% starting utilization, 3,588.8 / 0.56
+     - 6,408.6 um2
+   * - Core width, 1,093 sites of 0.054 um
+     - 59.022 um
+   * - Core height, 6,408.6 / 59.022 = 108.58 um rounded up to 403 rows of 0.27 um
+     - 108.81 um
+   * - Core as built, 59.022 x 108.81 um
+     - 6,422.2 um2, 55.9% at the start
+   * - Outline, with 0.54 um at the sides and top and 1.08 um at the pin edge
+     - 60.102 x 110.43 um, 6,637 um2
+   * - Routed (tile-route-2)
+     - 30,143 cells, 61.6%
    * - History region
      - 17.0 x 88.3 um, 23.4% of the core
 
 The first estimate, about 2,730 um2 of cells and a tile of 60 x 81 um, was low. We kept
 the 60 um width that the top floorplan was drawn for and let the height follow the
 synthesized area with scan. Both tile sides are whole sites and rows, so the rows of the
-mirrored south tiles stay on the top's row grid. Placed, the tile holds 25,059 cells in
-3,481 um2 (54.2%).
+mirrored south tiles stay on the top's row grid.
+
+Channels
+--------
+
+A channel carries only the wires of the south pins, and no cells. The widest group, the 64
+AHB-Lite data wires, needs about 64 x 0.048 = 3.1 um of M5 tracks, so we take 10 um, which
+leaves room to spare and stays under the 12 um limit. Rounded up to whole sites it is 186
+sites, 10.044 um. Each tile is then moved by less than a track so that its pins land on
+their tracks, which leaves channels of 10.03 to 10.07 um (top-route-4).
+
+Spine height
+------------
+
+The spine must hold the tallest SRAM column. The 256x128 is 84.0 um tall, and the deskew
+block and the output stack each stack two 42.0 um macros on whole rows, 84.1 um. Above and
+below that we keep 6 um for the column registers of the broadcast and for the wires from
+them into the tile pins. The coefficient SRAM, for example, stands under column 2, between
+the coefficient pins of tile 2 above it and those of tile 6 below it, so the wires into
+those pins run along these strips. That gives 84.0 + 2 x 6.0 = 96.0 um, rounded up to 356
+rows of 0.27 um, 96.12 um, which also holds the 84.1 um stacks with 6 um to spare.
 
 Die size
 --------
 
-The core is four tiles and three channels wide, 4 x 60.10 + 3 x 10.04 = 270.54 um, and two
-tiles and the spine high, 2 x 110.43 + 96.12 = 316.98 um. A margin of 2.16 um (40 sites) on
-each side holds the pins and the ends of the M8 and M9 mesh, which gives a die of
-274.86 x 321.30 um. The spine is then 270.54 x 96.12 um. Its seven macros take about
-4,200 um2 and the top's 11,209 cells about 1,670 um2, so the spine has room for the
-repeaters and wide buses of the broadcast and the output path.
+The core is four tiles and three channels wide and two tiles and the spine high::
+
+   width   4 x 60.102 + 3 x 10.044 = 270.540 um
+   height  2 x 110.43 + 96.12      = 316.98 um
+
+A margin of 2.16 um (40 sites, 8 rows) on each side holds the pins and the ends of the M8
+and M9 mesh, which gives a die of 274.86 x 321.30 um, 88,313 um2. The plan's first estimate
+of about 280 x 282 um assumed the 81 um tile. The spine is 270.54 x 96.12 um, 26,004 um2. Its
+seven macros take 4,213 um2 and the top's own cells 2,142 um2 (top-route-3), so the spine
+has room for the repeaters and wide buses of the broadcast and the output path.
 
 IR drop
 -------
@@ -804,7 +870,7 @@ The power grid script lays one pitch of M5 strap pairs over every SRAM, set by t
 need, so each macro gets more stacks than it needs. The last column counts, over each macro,
 the stacks of whichever supply net has fewer. Multi-cut vias of the same total resistance
 could replace single stacks. The macros have a typical-only view, so their currents and the
-drop near them remain estimates until the IR-drop run.
+drop near them remain estimates.
 
 
 Verification
@@ -858,6 +924,6 @@ latency of at most 12 cycles.
 The sign-off testbench check also builds the bench with ``RECOMBINER_MAC_UNITS`` defined as
 8 and runs ``workload`` and ``bubbles`` in that build. A four-state simulation in Icarus,
 once for each order of reset release, checks that no control output is unknown after
-reset. The scan shift simulation, which is to pass a pattern through each chain, has not
-been written yet. Until it has, the chains are checked only by the floorplan and scan check
-in continuous integration, which traces every chain from its scan input to its scan output.
+reset. A scan shift simulation shifts a pattern through every chain of both levels, and the
+floorplan and scan check in continuous integration traces every chain from its scan input to
+its scan output.
