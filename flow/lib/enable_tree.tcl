@@ -141,6 +141,9 @@ proc enable_tree::build {net prefix levels root_fanout} {
   }
 
   # Kept from the resizer
+  # global_connect passes over cells that are kept, so their supply pins are
+  # joined first.
+  global_connect
   $net setDoNotTouch 1
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match "${prefix}_*" [$inst getName]]} {

@@ -75,6 +75,10 @@ for {set chain 0} {$chain < 9} {incr chain} {
     lappend stages $inst
   }
   $load connect $net
+
+  # global_connect passes over cells that are kept, so their supply pins are
+  # joined first
+  global_connect
   foreach inst $stages {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
