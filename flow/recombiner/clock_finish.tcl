@@ -87,14 +87,14 @@ foreach leaf $leaves {
 utl::info FLW 952 "clock tree: $moved registers moved to a nearer leaf"
 
 # SRAM clock leaves
-# Each SRAM gets a leaf buffer of its own, placed beside the nearest register
-# leaf of clk and fed from that leaf's input, so the long wire to the SRAM
-# hangs on a buffer of its own. On the first routed top two SRAMs on one
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from one
+# level above the nearest register leaf of clk, and the leaf balance below
+# delays it like a register leaf. On the first routed top two SRAMs on one
 # register leaf took its far register to 66 ps of slew at TT, and one SRAM
-# 45 um from its leaf did the same on top-route-4. With the buffer at the
-# SRAM instead, the long wire sat on the branch above, and the SRAM leaves
-# came 26 ps after the latest register leaf. The leaf balance below delays
-# these leaves like the register leaves.
+# 45 um from its leaf did the same on top-route-4. Fed beside the leaf's own
+# input, the SRAM leaves came 26 ps after the latest register leaf, beyond
+# the balance's reach; with the buffer beside the register leaf instead, its
+# long wire took the SRAM pin to 67 ps.
 set sram_leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::sram_leaves {}
 foreach iterm $::sram_clock_pins {
@@ -112,16 +112,23 @@ foreach iterm $::sram_clock_pins {
   }
   set sram [$iterm getInst]
   set name "[string map {/ _} [$sram getName]]_clock"
+  set feed [[$best findITerm A] getNet]
+  foreach iterm_above [$feed getITerms] {
+    set above [$iterm_above getInst]
+    if {[$iterm_above isOutputSignal] && [string match BUF* [[$above getMaster] getName]]} {
+      set feed [[$above findITerm A] getNet]
+    }
+  }
   set buffer [odb::dbInst_create $block $sram_leaf_master $name]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   set leaf_net [odb::dbNet_create $block ${name}_net]
   $leaf_net setSigType CLOCK
   [$buffer findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
-  $buffer setLocation {*}[$best getLocation]
+  $buffer setLocation [expr {$x - [$sram_leaf_master getWidth]}] [expr {$y - [$sram_leaf_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   lappend ::sram_leaves [list $buffer $iterm]
-  puts [format "Clock tree: %s/clk on a leaf of its own beside %s, %.1f um away" \
+  puts [format "Clock tree: %s/clk on a leaf of its own, fed above %s, %.1f um away" \
     [$sram getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
