@@ -18,7 +18,8 @@ TILE_GLOBAL_PLACE_FILES := $(TILE_COMMON) scripts/scan_stitch.tcl flow/lib/enabl
 TILE_PLACE_FILES        := $(TILE_COMMON) flow/recombiner_tile/detail_place.tcl
 TILE_CTS_FILES          := $(TILE_COMMON) \
   $(addprefix flow/recombiner_tile/,cts.mk cts.tcl clock_balance.tcl detail_place.tcl)
-TILE_ROUTE_FILES        := $(TILE_COMMON) flow/recombiner_tile/route.mk flow/recombiner_tile/global_route.tcl
+TILE_ROUTE_FILES        := $(TILE_COMMON) flow/recombiner_tile/route.mk flow/recombiner_tile/global_route.tcl \
+  flow/recombiner_tile/detail_place.tcl
 TILE_ECO_FILES          := $(TILE_ROUTE_FILES) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/timing_check.tcl \
   flow/recombiner_tile/eco_place.tcl
 
@@ -151,7 +152,9 @@ tile-timing:
 	python3 scripts/timing_summary.py --fail $(TILE_REPORTS)/timing
 
 tile-region:
-	TILE_ODB=$(TILE_REGION_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/tile_region.tcl
+	@mkdir -p $(OWN_REPORTS)
+	set -o pipefail; TILE_ODB=$(TILE_REGION_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/tile_region.tcl \
+	  | tee $(OWN_REPORTS)/tile_region.rpt
 
 # Passes only when the report fails on the same tile with one history cell
 # moved out of its fence
