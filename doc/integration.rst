@@ -529,9 +529,38 @@ every corner and the IR drop beside the SRAMs is run again.
 Hand-off views
 ==============
 
-The tile's build writes its GDS, netlist and SPEF, its LEF abstract, and timing models at
-the slow, typical and fast corners, each with its mean register insertion beside it. The
-top's build writes its GDS (the tile's layout merged in, the SRAMs as empty cells), DEF,
-netlist and SPEF. The SDC of each mode is in the repository's constraints folder. The flow
-does not write an abstract or a timing model of the whole block yet, so the chip takes the
-pin positions from the DEF and times the block from its netlist and SPEF.
+``make views`` writes the views of both levels from their final databases into build/views,
+one folder per level. None of them is kept in the repository, and make rebuilds them.
+
+.. list-table:: Hand-off views of each level
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - ``LEVEL.gds``
+     - The layout. The top's holds the tile's layout merged in. The SRAMs are the kit's
+       abstract views, so their cells in the GDS are empty and the chip merges the SRAM
+       layouts in.
+   * - ``LEVEL.lef``
+     - The abstract: outline, pins and obstructions.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing models, each written in a session with that corner's libraries alone, so
+       that the fast model never carries the slow corner's delays.
+   * - ``LEVEL.v``
+     - The gate-level netlist.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - The extraction of the final database. The kit has one set of extraction rules, so
+       the three files are the same extraction.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The constraints of each mode, written by the timing tool from the final database.
+
+The hand-off SDC stands alone. The project's SDC counts its port budgets from the register
+nearest the mean clock arrival, which a helper resolves while the SDC is read. The written
+SDC names that register's clock pin with ``-reference_pin`` on each port delay, so the
+budgets follow that register's latency at whatever corner the chip times. A register pin is
+used rather than a latency figure because the mean arrival differs by corner (at the top
+526.3 ps at SS against 321.2 ps at FF on top-route-4). Each written SDC is read back on the
+final database in a fresh session and must give every slack figure of the project's SDC.
+The comments of the project's SDC, with the reasons for its exceptions, are not carried
+over, so each written SDC names its source.
