@@ -12,3 +12,8 @@ tile-eco-1,74121af,ECO detailed route (stopped),21.7,0,2.4,0,240,
 top-route-2,023fb99 (flow) f1fa2ad (RTL),sign-off run,6.3,0,-6.2,0,307,2149.0
 top-route-3,023fb99 (flow) f1fa2ad (RTL),sign-off run,4.7,0,8.5,0,287,2142.3
 top-route-4,e7f099a,sign-off run (unfinished),,,-8.5,0,,
+tile-route-3,411a283 (flow),ECO reading on routed tile (dev),22.3,0,11.8,0,,
+top-route-5,58bd8e9 (flow),ECO reading before repair (dev; earlier tile views),7.4,0,7.4,0,,
+top-route-6,ba740fb (flow),"sign-off slack, clocks, ir (dev; earlier tile views)",8.6,0,10.8,0,,
+release-1 tile,aca1578,make signoff from a clean checkout,22.3,0,11.8,0,0,3932.4
+release-1 top,aca1578,make signoff from a clean checkout,9.7,0,8.3,0,0,2250.9

@@ -7,100 +7,84 @@ overlap left by mixing. It is built in the ASAP7 PDK for 1.0 GHz at SS, 0.63 V, 
 instances of one hardened tile (sixteen 10x12 multiply-accumulate units each) around a spine of
 top-level logic with seven SRAMs.
 
-![Top level after routing (top-route-2): eight tiles around the spine with its seven SRAMs](runs/top-route.png)
+![Released top (release-1): eight tiles around the spine with its seven SRAMs](runs/top-route.png)
 
-## Status
+## Release 1.0
 
-The tile is signed off: `signoff run signoff/recombiner_tile.toml` gives `SIGNOFF PASS` on the routed
-tile of run tile-route-2 (excerpt in runs/signoff/recombiner_tile.txt). The top is not signed off
-yet. Its latest whole sign-off run (top-route-3, excerpt in runs/signoff/recombiner-top-route-3.txt)
-passes timing in both modes at every corner, the clocks, the testbench on the final netlist,
-equivalence, crossings, routing, LVS, power and IR drop. Open are one net 2.6 ps over the slew limit
-at SS, the DRC markers of the SRAM grid's via stacks (fixed in the flow since, not yet run
-through), and the record row, which is written only from a passing run. signoff/pending lists them
-with their figures.
+Release 1.0 is commit `aca1578`, built and judged by one `make signoff` from a clean checkout
+(run release-1, record in runs/release-1.rst). `signoff` gives `SIGNOFF PASS` at both levels,
+`recombiner_tile` and `recombiner`, and `signoff run --release` passes on the tile. Two of the
+project's own checks failed on that run, so the design is not signed off in full:
 
-RTL freeze is declared at commit `f1fa2ad`. From it on, an RTL change needs a reason from a report,
-a review or a failing test, written in its commit. At freeze the outlines are:
+- The history-region report found one repair buffer of a history net 0.8 um outside the
+  history fence (region share and operand distance pass). The flow joins such buffers to the
+  fence since commit `9dbe9c3`; a development tile built with it passes the report.
+- The project's IR report, which judges the drop against the specification's 0.63 V, read VSS
+  13.4 mV (2.13%, limit 2.0%) at the leaf buffer of one deskew SRAM's clock, at the spine's edge.
+  Sign-off's own IR check passes (1.92% of its 0.70 V).
 
-| level | outline (um) | core (um) | utilization | cells |
-|---|---|---|---|---|
-| tile `recombiner_tile` | 60.102 x 110.43 | 59.022 x 108.81 | 61.6% routed (56% at the start) | 30,143 placed, 24,277 logic |
-| top `recombiner` | 274.86 x 321.30 | 270.54 x 316.98 | 69.3% routed | 16,752 placed, 9,811 logic |
-
-The figures below come from the runs named in the last column (records in runs/). Tile figures are
-from sign-off on tile-route-2 (commit `02cae8d`); top figures from sign-off on top-route-3 (flow at commit `023fb99`,
-before the SRAM grid change), with the project's own reports on the same database.
+Both stand in signoff/pending with their figures. Every other check of the project's own passed
+on the same run (listed in the record). The figures below are from release-1 unless the last
+column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile setup +4.9 ps, hold +13.5 ps (FF); top setup +4.7 ps, hold +8.5 ps (FF) | tile-route-2, top-route-3 |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile setup +22.3 ps, hold +11.8 ps (FF); top setup +9.7 ps, hold +8.3 ps (FF) | sign-off `slack` |
 | throughput | one beat per cycle at 16 units (99% or more) | 100.0% with 16 units; 50.0% in the 8-unit build | bench `workload` |
-| multiply-accumulate units per tile | 16 planned, 8 accepted | 16 | tile-route-2 |
-| tile cells | about 26,000 (ceiling 52,000) | 24,277 logic cells, 30,143 placed with buffers | tile-route-2 |
-| top cells of its own | about 14,000 (ceiling 28,000) | 9,811 logic cells, 16,752 placed with buffers | top-route-3 |
-| all placed cells | about 222,000 | 204,027 logic cells, 257,896 placed with buffers | tile-route-2, top-route-3 |
-| tile utilization | 56% starting | 61.6% routed | tile-route-2 |
+| multiply-accumulate units per tile | 16 planned, 8 accepted | 16 | |
+| tile cells | about 26,000 (ceiling 52,000) | 24,277 logic cells, 30,185 placed with buffers | sign-off `size`, `placement` |
+| top cells of its own | about 9,800 (first estimate 14,000; ceiling 28,000) | 9,811 logic cells, 17,490 placed with buffers | sign-off `size`, `placement` |
+| all cells | about 222,000 in the first estimate | 204,027 logic cells, 258,970 placed with buffers | sign-off `levels` |
+| outline | frozen: tile 6,640 um2, top 88,320 um2 at most | tile 60.102 x 110.43 um (6,637.1 um2), top 274.86 x 321.30 um (88,312.5 um2) | sign-off `goals` |
+| tile utilization | 56% starting | 61.8% routed | sign-off `placement` |
 | channels between tiles | 12 um at most | 10.03 to 10.07 um | top-floorplan-1 |
-| SLVT share | 28% of cells per level at most | tile 0.2%, top 1.4% | `make slvt-share` |
-| history region | 30% of the tile at most, operand registers within 25 um | 23.4%, farthest 20.2 um, routed | `make tile-region` |
-| registers on port paths | within 30 ps of the mean (sign-off) | tile 21.1 ps, top 14.2 ps | sign-off `clocks` |
-| tile registers against the spine | each tile's insertion plus the top's to its pin equals the spine mean | every tile within 19.4 ps at SS (limit of the report 30 ps) | `make clock-report` | `make clock-report` |
-| layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off `routing` at both levels | sign-off |
-| static IR drop | 3% per rail (top 2.0%, tile 1.0%) | tile 0.36% (2.5 mV); top 1.52% at TT (1.69% of 0.63 V at worst on top-route-2, beside the deskew SRAMs) | sign-off `ir`, `make ir-report` |
-| flat timing | met across the hierarchy, both modes, SS and FF | met except one scan input's hold, -0.2 ps at FF, where the flat session counts port budgets from a tile register; tile-internal hold +13.0 ps flat | `make flat-timing` |
+| SLVT share | 28% of cells per level at most | tile 0.2%, top 1.5% | `make slvt-share` |
+| history region | 30% of the tile at most, operand registers within 25 um | 23.4%, farthest 20.2 um; one repair buffer outside the fence (open, see above) | `make tile-region` |
+| registers on port paths | within 30 ps of the mean at SS (sign-off) | tile 20.8 ps, top 9.9 ps (`clk`), 13.6 ps (`hclk`) | sign-off `clocks` |
+| clock pin slew | 60 ps at TT | tile 46.2 ps, top 20.2 ps | sign-off `clocks` |
+| tile registers against the spine | each tile within 30 ps of the spine registers' mean | worst tile +14.8 ps at SS, -6.5 ps at FF | `make clock-report` |
+| layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held at both levels | sign-off `routing` |
+| static IR drop | 3% per rail (top 2.0%, tile 1.0%) | tile 3.1 mV (0.50% of 0.63 V); top VDD 10.3 mV (1.63%), VSS 13.4 mV (2.13%, open) | sign-off `ir`, `make ir-report` |
+| power, workload at TT | | tile 13.25 mW, top 164.9 mW (155.9 mW in the SRAMs' specified figures) | sign-off `power` |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean, both levels | sign-off `drc`, `lvs` |
+| flat timing | met across the hierarchy, both modes, SS and FF | see runs/release-1.rst | `make flat-timing` |
 | coverage | 90% lines and branches | 100% lines, 100% branches, both levels | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; tile 30 of 30, 17 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top open (top-route-3): slew on one pin, DRC, record | runs/signoff/ |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off `mutants` |
+| planted design-review faults | each caught | 6 of 6 | sign-off `faults` |
 
 MAC_UNITS is 16, the planned value. The SRAMs have a typical timing view only, so every figure that
-depends on them is an estimate.
+depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with the outlines above.
 
-### Open items and known weaknesses
+### Known weaknesses
 
-- Top: one net of the coefficient broadcast at 322.6 ps of slew against 320 at SS, and the DRC
-  markers (M6.W.2, V7.M7.EN.1) of the SRAM grid's stacks. The grid now steps through M6 and M7
-  straps (no M6 shape over 640 nm on the new floorplan); a top built on it is not yet through sign-off.
-- Flat timing fails on one scan input's hold by 0.2 ps at FF (`flat-timing` in signoff/pending).
-- A build on the new SRAM grid (top-route-4, sign-off unfinished) missed hold on another scan input
-  by 8.5 ps at SS and had one clock pin at 72.8 ps of slew at TT: the scan inputs' port paths and
-  single clock leaves still vary from build to build, and the ECO's own timing can call such a port
-  path met where sign-off does not.
-- The tile's setup margin is +4.9 ps at SS. The hold buffers that global route adds to reach 20 ps
-  of hold sit on the scan inputs of the coefficient and operand registers and took 17 ps of setup.
-- The ECO stage could not reroute a routed tile clean (tile-eco-1). The repair margins now sit at
-  global route, so the stage passes a clean database on; when it does repair, it drops the clock
-  roots' double-spacing rule before routing, as sign-off does not hold it.
-- Mutant survivors that no check at the ports can tell from the design (each mutant was also run
-  by hand against all eleven bench runs):
+- The top's setup margin at SS is +9.7 ps, on the memory port's input paths. Their port
+  budget counts from the spine registers' mean arrival with no common-path credit, and the hold
+  buffers that FF needs on them take setup at SS.
+- The build is repeatable at a fixed thread count. A tile built at six threads in place of eight
+  (with the region fix) came out at +8.5 ps of setup at SS against +22.3 ps, so figures from
+  builds at other thread counts differ.
+- Mutant survivors of the top that no check at its ports can tell from the design:
   - A commit buffer held one cycle longer writes a commit refused in the last cycle of the ERROR
-    window and answers it OKAY, so store and answer still agree. A `clk` 3% faster moves the window
-    edge as much in the unchanged design.
+    window and answers it OKAY, so store and answer still agree. The window's edge moves with the
+    clock-domain crossing, which the ports cannot see.
   - With the first stage of the slave's reset synchronizer not reset, the first access after
-    `hresetn` waits 3 cycles instead of 4. The unchanged design waits 3 with `clk` 5% faster, and the
-    specification sets no minimum for the refill.
+    `hresetn` waits one `hclk` less. The specification sets no minimum for the refill.
   - The even tile's pending-swap flag is never set at the top, because every mark falls on an even
-    sample, which is that tile's own trigger.
-  - Inverting the parity strap in every tile swaps the two tiles of a column, which get the same
-    inputs and are merged alike. `sample_swap` without `sample_valid` and `result_data` changing
-    while `result_valid` is low never reach the top's ports. A bench for the tile alone could check
-    the strap; the interface leaves the other two cases undefined at the tile's ports.
+    sample, which is that tile's own trigger. The tile-alone bench catches the same change.
 - The metastable case of RTL-1 (a core reset at a `clk` edge during a commit) cannot be simulated;
   the crossing check covers the synchronizer's structure only.
-- The flat timing check counts the port budgets from the register nearest the mean of all registers,
-  tiles included, where the top's own timing counts from the spine's.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | Verilog RTL, one module per file; `recombiner` is the top, `recombiner_tile` the hardened tile |
-| tb/ | self-checking top-level testbench (eleven runs) |
+| tb/ | self-checking top-level testbench (eleven runs) and the tile-alone testbench |
 | model/ | bit-exact reference model in Python and the generator of the vectors in tests/cases/ |
-| tests/ | vectors, the four-state power-up bench, and bad inputs for the project's own checks |
+| tests/ | vectors, the four-state power-up bench, planted design-review faults (tests/faults/), and bad inputs for the project's own checks |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
 | flow/ | Tcl flow on OpenROAD-flow-scripts: setup, floorplan, pins, power grid, clock, placement, routing and ECO hooks per level |
-| scripts/ | scan swap and stitch, the floorplan and scan check, the history-region, SLVT, clock and IR reports, flat timing, the scan shift and four-state checks |
+| scripts/ | scan swap and stitch, the floorplan and scan check, the history-region, SLVT, clock and IR reports, the timing table, flat timing, the scan shift and four-state checks |
 | signoff/, designs/ | sign-off configuration per level, with the specification's locked limits |
 | doc/ | specification, interface, integration notes and design review (reStructuredText) |
 | runs/ | run table (runs.csv), run records and layout pictures |
@@ -121,14 +105,20 @@ on both levels, takes the tile through synthesis, floorplan and global placement
 views, takes the top through global placement, runs `signoff --early` on both placed databases,
 holds the placed designs and the flow settings to the floorplan and scan targets with
 scripts/check_floorplan.py (and sees it fail on a tile with a pin on the wrong edge), sees the SLVT,
-IR and flat timing checks fail on their bad cases, and builds the documents.
+IR, flat timing and timing table checks fail on their bad cases, and builds the documents.
 
-`make signoff` rebuilds every level from a clean checkout to GDS (tile, its views, top), runs
-`signoff` whole on both levels, and then every check of the project's own with its bad case: the
-history-region report, SLVT share, clock arrival per level and per tile, IR drop per rail and beside
-each SRAM, flat timing across the hierarchy, the scan shift simulation and the four-state check. It
-takes about three and a half hours on 15 cores and goes on past a failed step, so one pass lists every miss.
+`make signoff` rebuilds every level from a clean checkout to GDS (tile, its views, top), writes the
+hand-off views, runs `signoff` whole on both levels with `--record` (commit runs/signoff.csv after a
+passing run), and then every check of the project's own with its bad case: the timing of each mode
+at each corner as sign-off reads it, the history-region report (build/reports/tile_region.rpt), SLVT
+share, clock arrival per level and per tile, IR drop per rail and beside each SRAM, flat timing
+across the hierarchy, the scan shift simulation and the four-state check. It takes about three hours
+on 15 cores and goes on past a failed step, so one pass lists every miss.
+
+`make views` writes the hand-off views of both levels from their final databases into build/views/:
+GDS, LEF, Liberty at SS, TT and FF (each written with that corner alone), netlist, SPEF and a
+stand-alone SDC per mode. The Integration Notes describe them.
 
 Other targets: `make tile-route`, `make tile-final`, `make top-final`, `make tile-views`,
-`make flat-timing`, `make clock-report`, `make fourstate`, `make scan-shift`, `make pictures`,
-`make help`.
+`make tile-timing`, `make top-timing`, `make tile-region`, `make flat-timing`, `make clock-report`,
+`make fourstate`, `make scan-shift`, `make pictures`, `make help`.
