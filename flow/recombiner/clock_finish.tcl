@@ -95,7 +95,10 @@ utl::info FLW 952 "clock tree: $moved registers moved to a nearer leaf"
 # input, the SRAM leaves came 26 ps after the latest register leaf, beyond
 # the balance's reach; with the buffer beside the register leaf instead, its
 # long wire took the SRAM pin to 67 ps.
-set sram_leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# A BUFx4f drives the single pin. The BUFx12 first used there put the worst
+# static drop of the top on the deskew SRAM's leaf at the spine's edge
+# (VSS 13.4 mV, 2.13% of 0.63 V, release-1).
+set sram_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::sram_leaves {}
 foreach iterm $::sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
