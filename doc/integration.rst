@@ -10,9 +10,15 @@ M1 to M7 and keeps M8 and M9 for its power mesh. It is instantiated with no para
 the accepted 8-unit build is selected only at synthesis, by defining ``RECOMBINER_MAC_UNITS``
 as 8.
 
-Every figure below names the run it comes from: tile-route-2 is the signed-off tile,
-top-route-3 the latest top through a whole sign-off run, and top-route-4 the top on the
-current SRAM power grid, whose sign-off run did not finish. Positions are in um from the
+Every figure below comes from release-1, the run that built Release 1.0 from a clean checkout
+of commit ``aca1578`` and gave ``SIGNOFF PASS`` at both levels. Two of the project's own checks
+missed on that run, the top's ``VSS`` drop (see Power) and one repair buffer just outside the
+tile's history fence, so the design is not signed off in full. Most figures are the run's own
+reports and hand-off views. Top pin positions, tile placements, the clock arrivals at TT and at
+the SRAM clock pins, and the hold of the scan inputs were read afterwards from its routed
+databases, the timing in one session per corner set up as sign-off sets it. The flow has
+changed in one place since: the leaf buffer at each SRAM clock pin is now a BUFx4f, where
+release-1 built a BUFx12, and no full run has measured it yet. Positions are in um from the
 lower-left corner of the level named, as drawn (R0).
 
 
@@ -34,13 +40,13 @@ Outline and pins
      - 2.16 to 272.70 by 2.16 to 319.14
      - M1 to M7
      - M9
-     - top-route-4
+     - release-1
    * - ``recombiner_tile``
      - 60.102 x 110.43
      - 0.54 to 59.562 by 1.08 to 109.89
      - M1 to M6
      - M6
-     - tile-route-2
+     - release-1
 
 Top level
 ---------
@@ -56,7 +62,7 @@ chooses the order within a group, so the position of each bit is taken from the 
 DEF. Side pins are on M4 (0.084 x 0.024 um), south pins on M5 (0.024 x 0.084 um), at
 least two tracks apart.
 
-.. list-table:: Top-level pin groups (top-route-4)
+.. list-table:: Top-level pin groups (release-1)
    :header-rows: 1
    :widths: 30 12 20 38
 
@@ -98,7 +104,7 @@ least two tracks apart.
 The port budgets, formats and protocols are given in the Recombiner Interface, sections
 Top-level ports, Memory read port and Upconverter stream.
 
-.. list-table:: Tile instances (top-route-4)
+.. list-table:: Tile instances (release-1)
    :header-rows: 1
    :widths: 20 20 20 25 15
 
@@ -130,7 +136,7 @@ axis so that it faces the spine too.
 Bits are in ascending order from west to east, about 0.27 um apart in the west half and
 0.46 um apart in the east half.
 
-.. list-table:: Tile pin groups (tile-route-2, from its LEF)
+.. list-table:: Tile pin groups (release-1, from its LEF)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -166,8 +172,10 @@ Clocks
 
 ``clk`` enters at x = 137.29 on the south edge and runs up the middle channel to the root of
 its tree at the centre of the spine. The tree feeds the top's registers, the SRAM clock
-pins and the eight tile ``clk`` pins. Each tile pin is trimmed so that the tile's own
-insertion plus the top's insertion to the pin meets the mean arrival at the top's
+pins and the eight tile ``clk`` pins. Each SRAM clock pin has a leaf buffer of its own beside
+it, fed from one level above the nearest register leaf and delayed like a register leaf, so
+that the SRAM is clocked with the registers around it. Each tile pin is trimmed so that the
+tile's own insertion plus the top's insertion to the pin meets the mean arrival at the top's
 registers. ``hclk`` enters at x = 133.26 and has a small tree of its own in the AHB-Lite
 slave. The two clocks are asynchronous, and no clock leaves the block.
 
@@ -186,54 +194,47 @@ the block's registers.
      - FF
      - Run
    * - the top's ``clk`` registers, mean
-     - 526.3
-     - 394.7
-     - 321.2
-     - top-route-4
+     - 531.4
+     - 397.8
+     - 322.8
+     - release-1
    * - the top's ``clk`` registers, earliest and latest
-     - 506.2, 540.1
-     - 377.8, 407.2
-     - 305.4, 335.6
-     - top-route-4
+     - 506.6, 548.1
+     - 376.7, 411.7
+     - 303.6, 335.3
+     - release-1
    * - the tile ``clk`` pins
-     - 242.5 to 254.6
-     - 182.2 to 191.8
-     - 148.1 to 156.6
-     - top-route-4
+     - 254.2 to 264.5
+     - 188.8 to 199.0
+     - 151.5 to 161.4
+     - release-1
    * - inside a tile, from its ``clk`` pin to its registers, mean
-     - 271.4
-     - 201.0
-     - 161.2
-     - tile-route-2
+     - 270.4
+     - 200.1
+     - 160.5
+     - release-1
    * - the SRAM clock pins (estimates)
-     - 533.1 to 562.7
-     - 401.5 to 424.1
-     - 326.0 to 346.5
-     - top-route-4
+     - 525.4 to 550.7
+     - 392.2 to 408.7
+     - 317.2 to 328.5
+     - release-1
    * - the ``hclk`` registers, mean
-     - 193.2
-     - 145.2
-     - 118.9
-     - top-route-4
-   * - the top's ``clk`` registers, mean
-     - 532.9
-     - not measured
-     - 323.4
-     - top-route-3
-   * - the ``hclk`` registers, mean
-     - 193.3
-     - not measured
-     - 118.8
-     - top-route-3
+     - 192.7
+     - 144.8
+     - 118.5
+     - release-1
 
-Each arrival is midway between its early and late value. The top-route-4 figures were
-measured on its routed database in one timing session per corner, with the block's
-functional constraints (a BUFx4_ASAP7_75t_L driving each input) and the tile's timing views
-of tile-route-2. The top-route-3 figures are the project's clock report on that database.
-The tile figure is the one its timing views carry, measured with the tile's ``clk`` pin
-driven by a BUFx12_ASAP7_75t_L, as the top's tree drives it. At SS in top-route-4 a tile pin
-plus the tile's insertion gives 513.9 to 526.0 ps, within 12.4 ps of the top registers'
-mean.
+Each arrival is midway between its early and late value, measured on the routed database of
+release-1 with the block's functional constraints (a BUFx4_ASAP7_75t_L driving each input)
+and the tile's timing views of the same run. The means are sign-off's own clock figures, and
+the SS and FF ranges are the project's clock report. The TT ranges and the SRAM clock pins
+were measured in a timing session per corner, which gives sign-off's setup and hold figures
+exactly at each corner. The tile figure is the one its timing views carry, measured with the
+tile's ``clk`` pin driven by a BUFx12_ASAP7_75t_L, as the top's tree drives it. At SS a tile
+pin plus the tile's insertion gives 524.6 to 534.9 ps, within 6.8 ps of the top registers'
+mean. The project's clock report takes the tile's insertion from the tile's own clock report
+instead (281.7 ps at SS, with the pin driven as the tile's constraints drive it), which puts
+the latest tile 14.8 ps after the mean, inside its 30 ps limit.
 
 
 Port budgets
@@ -311,9 +312,13 @@ command's ``sdc.tcl``, which picks the reference register nearest the mean arriv
 specification derives what these budgets leave inside the block, in its section Port
 budgets.
 
-The scan inputs have the least hold margin. Top-route-3 met every port budget in sign-off,
-although flat timing across the hierarchy missed hold from ``scan_in[7]`` by 0.2 ps at FF.
-Top-route-4 missed hold from ``scan_in[3]`` by 8.5 ps at SS.
+A scan input's hold check gets no common-path credit, because its budget counts from the
+reference register rather than from the clock pin of the flip-flop it reaches. Each scan
+input therefore reaches its first flip-flop through four delay buffers placed beside that
+flip-flop, about 55 ps at FF and 100 ps at SS. In release-1 the nine scan inputs meet hold in
+``func`` by 55.0 to 127.3 ps at SS and by 22.0 to 66.3 ps at FF. Every port budget was met in
+sign-off, and flat timing across the hierarchy met both modes at SS and FF. Its least hold
+margin, +8.3 ps at FF, lies inside the block, at an address pin of the coefficient SRAM.
 
 
 Memory controller
@@ -432,11 +437,11 @@ holds the ``hclk`` flip-flops of the AHB-Lite slave.
      - 232
      - true
 
-The top's shares come from top-route-4 and the tile chains from tile-route-2, both counted
-on the routed databases. Each stage is an SDFH flip-flop, whose only output QN drives the
-next scan input, so a bit is inverted once per flip-flop. A bit that passes an odd number
-of flip-flops leaves inverted, as the last column shows. No inverter lies between the
-stages.
+The top's shares and the tile chains are those of release-1, as its scan script stitched them
+and as its scan shift simulation counted them on the final netlists. Each stage is an SDFH
+flip-flop, whose only output QN drives the next scan input, so a bit is inverted once per
+flip-flop. A bit that passes an odd number of flip-flops leaves inverted, as the last
+column shows. No inverter lies between the stages.
 
 In shift ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate is held open by
 its test enable. A full load of the longest chain takes 3,448 cycles, about 34.5 us. In
@@ -450,17 +455,18 @@ Power
 both layers each net has a 1.6 um strap every 8.64 um. ``VDD`` straps are centred on
 multiples of 8.64 um from the die origin, and ``VSS`` straps lie halfway between them. M8 runs
 east to west and M9 north to south. Narrow M7 straps (0.544 um every 10.8 um) take the
-current down to the spine's M6 straps and to the tiles' M6 supply pins. Over each SRAM,
-via stacks step from M8 through M7 and M6 straps to an M5 grid on the macro's M4 supply
-pins (top-route-4).
+current down to the spine's M6 straps and to the tiles' M6 supply pins. Over each SRAM the
+current steps down from M8 through M7 straps every 5.4 um and M6 straps every 2.7 um, twice
+the spine's density, to an M5 grid on the macro's M4 supply pins.
 
-The feed points are 56 bumps over the block, 16 um pads on a 40 um checkerboard of seven
-columns and eight rows. The bump of column i and row j (both from 0) is centred at
+The feed points lie under 56 bumps over the block, 16 um pads on a 40 um checkerboard of
+seven columns and eight rows. The bump of column i and row j (both from 0) is centred at
 x = 17.43 + 40i, y = 20.65 + 40j, and it is ``VDD`` when i + j is even, so the south-west
-bump is ``VDD``. Each bump feeds the M9 straps of its own net that lie under it, at its
-centre and 6 um above and below. That gives 156 feed points per net (top-route-4), which
-the top's sign-off takes as power sources. The block's IR drop holds only for this
-pattern, so a different bump map of the chip needs a new IR-drop run.
+bump is ``VDD``. Each bump feeds the M9 straps of its own net that lie under it, at points
+2 um apart along the pad, from 7 um below its centre to 7 um above (eight points on each
+strap). That gives 416 feed points per net (release-1), which the top's sign-off takes as
+power sources. The block's IR drop holds only for this pattern, so a different bump map of
+the chip needs a new IR-drop run.
 
 The 3% static drop per rail is shared out between the levels, because the drop through the
 top's grid to a tile's pins adds to the drop inside the tile. The chip's drop up to the
@@ -478,28 +484,26 @@ bumps is outside the block's budget.
    * - Tile, from its M6 pins to its cells
      - 1.0%
      - 6.3 mV
-     - ``VDD`` 2.50 mV (0.40%), ``VSS`` 2.44 mV (0.39%)
-     - tile-route-2
+     - ``VDD`` 2.74 mV (0.43%), ``VSS`` 3.13 mV (0.50%)
+     - release-1
    * - Top, from the feed points to the tile pins, spine cells and SRAM pins
      - 2.0%
      - 12.6 mV
-     - ``VDD`` 10.65 mV (1.69%), ``VSS`` 9.80 mV (1.56%)
-     - top-route-3
-   * - Top, as above
-     - 2.0%
-     - 12.6 mV
-     - ``VDD`` 13.08 mV (2.08%), ``VSS`` 12.74 mV (2.02%), over the share
-     - top-route-4
+     - ``VDD`` 10.29 mV (1.63%), ``VSS`` 13.43 mV (2.13%), over the share
+     - release-1
 
-The drops come from sign-off's static analysis with the workload's power at TT, read by
-the project's IR report. Sign-off solves at 0.70 V and judges the drop against that, so it
-passed both top runs (1.52% and 1.87% of 0.70 V at worst). In both top runs the worst drop
-lies at the supply pins of the deskew SRAMs near the west end. The grid of top-route-4, with
-its SRAM stacks stepped through M6 and M7 straps, is over the top's share by 0.5 mV on
-``VDD`` and 0.1 mV on ``VSS``, and the release run must bring it back within 12.6 mV.
+The drops come from sign-off's static analysis with the workload's power at TT, read by the
+project's IR report. Sign-off solves at 0.70 V and judges the drop against that, so it passed
+both levels of release-1 (at the top 1.47% on ``VDD`` and 1.92% on ``VSS`` of 0.70 V, in the
+tile 0.45%). Against the specification's 0.63 V the top's ``VSS`` is over its share by 0.8 mV,
+an open item of Release 1.0. That drop lies at the ``VSS`` pin of the leaf buffer that clocks
+the deskew SRAM ``gen_deskew[1]``, at (30.08, 204.66) in the top row of the spine, where
+release-1 had a BUFx12 driving the one clock pin. The flow now places a BUFx4f there, and its
+drop has not yet been measured. The worst ``VDD`` drop is at a clock tree buffer at
+(46.71, 181.17), beside the deskew SRAMs, whose own ``VDD`` pins drop 10.24 mV.
 
-With the workload the block draws 164.7 mW at TT (top-route-3), of which each tile takes
-13.24 mW (tile-route-2) and the SRAMs are taken at 30 mW.
+With the workload the block draws 164.9 mW at TT (release-1), of which each tile takes
+13.25 mW and the SRAMs are taken at 30 mW.
 
 
 SRAMs
@@ -560,7 +564,7 @@ nearest the mean clock arrival, which a helper resolves while the SDC is read. T
 SDC names that register's clock pin with ``-reference_pin`` on each port delay, so the
 budgets follow that register's latency at whatever corner the chip times. A register pin is
 used rather than a latency figure because the mean arrival differs by corner (at the top
-526.3 ps at SS against 321.2 ps at FF on top-route-4). Each written SDC is read back on the
+531.4 ps at SS against 322.8 ps at FF in release-1). Each written SDC is read back on the
 final database in a fresh session and must give every slack figure of the project's SDC.
 The comments of the project's SDC, with the reasons for its exceptions, are not carried
 over, so each written SDC names its source.

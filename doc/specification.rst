@@ -402,6 +402,12 @@ collect and skid logic west of it, and the 65 ``up_`` signals cross it on M6. Ea
 buses run on M6, or on M4 where no macro blocks it, because M7 is vertical in the kit. M7
 carries north-south runs over the tiles.
 
+A column register drives the same input of the column's north and south tiles, about 100 um
+apart across the spine. After global placement every net that reaches two or more tile
+inputs gets a BUFx4f beside each tile pin, so the register drives two buffer inputs and each
+tile pin is driven from a few um away (572 nets in release-1). The tiles' clock and tied
+inputs are left out.
+
 Memory port pins are on the west edge, upconverter pins on the east edge, and AHB-Lite,
 clocks, resets and scan on the south edge, entering through the channels between the south
 tiles.
@@ -426,14 +432,18 @@ plus the top's insertion to that tile's pin equals the mean arrival at the spine
 
 The tree is built in three steps. The tree builder first takes the registers and the tile
 pins, with the SRAM clock pins held back, and balances each tile pin with the longest clock
-path of the tile's timing view. Each SRAM clock pin then joins the leaf of the register tree
-nearest to it, so that an SRAM is clocked with the registers around it. Last, each tile pin is
-trimmed against the tile's mean register insertion, which the tile's views give as a figure of
-its own (271.4 ps at SS in tile-route-2): a late pin moves above a delay buffer of its branch,
-and an early one gets the buffer in front of it that brings it nearest. Inside the tile, each
-gated branch is delayed at its root until its mean arrival meets that of the latest branch,
-which holds the tile's registers between 15.2 ps before and 21.1 ps after their mean at SS
-(tile-route-2).
+path of the tile's timing view. Then every register more than 12 um from its leaf buffer moves
+to the nearest leaf of the same clock, and each SRAM gets a leaf buffer of its own beside its
+clock pin, fed from one level above the nearest register leaf (a BUFx4f, where release-1 was
+built with a BUFx12). Every leaf, the SRAM leaves among them, is then delayed at its input
+until its mean arrival meets that of the latest register leaf, so that an SRAM is clocked with
+the registers around it. Fed from one level above, an SRAM leaf starts early enough for this
+delay to bring it in. Last, each tile pin is trimmed against the tile's mean register
+insertion, which the tile's views give as a figure of its own (270.4 ps at SS in release-1): a
+late pin moves above a delay buffer of its branch, and an early one gets the buffer in front
+of it that brings it nearest. Inside the tile, each gated branch is delayed at its root until
+its mean arrival meets that of the latest branch, which holds the tile's registers between
+15.6 ps before and 20.8 ps after their mean at SS (release-1).
 
 ``hclk`` runs at 250 MHz, asynchronous to ``clk``, and has a small tree of its own in the AHB-Lite
 slave. Each crossing between the two is a request and acknowledge handshake on toggles,
@@ -546,8 +556,20 @@ mode ``scan_en`` is 1, and every clock gate has its test enable on, so all chain
      - ``hclk``
      - All ``hclk`` flip-flops, in the AHB-Lite slave.
 
-Each tile has two chains, of 1,578 and 1,579 flip-flops (tile-route-2). Chain lengths at the
+Each tile has two chains, of 1,578 and 1,579 flip-flops (release-1). Chain lengths at the
 top are given in the Integration Notes.
+
+A path from a scan input to the first flip-flop of its chain starts at a port, so its hold
+check gets no common-path credit. Each scan input of the top therefore reaches that
+flip-flop through four BUFx2 delay buffers (RVT) placed beside it and kept from the resizer,
+about 55 ps at FF and 100 ps at SS.
+
+Inside a tile ``scan_en`` reaches 3,194 scan-enable and clock gate test-enable pins, which the
+tile's functional constraints time at the full clock rate. It drives them through a placed
+tree of three levels below its port buffer: 160 BUFx4f leaves of about 20 loads, 20 BUFx6f
+and 4 BUFx12f. Each level cuts its loads across the longer side into parts of nearly equal
+size, and each buffer stands at the centre of its loads. Leaves whose loads lie in the
+history region join its fence, and the tree is kept from the resizer.
 
 
 Power, IR drop and threshold voltages
@@ -555,15 +577,17 @@ Power, IR drop and threshold voltages
 
 Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. Tiles have M1
 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top has the same lower
-grid in the spine, a macro grid on M5 over each SRAM with stacked vias up to M8, and an M8
-and M9 mesh over the whole die, with 1.6 um straps every 8.64 um on both layers. Narrow M7
-straps (0.544 um every 10.8 um) join the mesh to the spine's M6 straps and to the tiles' M6
-supply pins, and leave nine tenths of M7 to signals.
+grid in the spine, a macro grid on M5 over each SRAM, and an M8 and M9 mesh over the whole
+die, with 1.6 um straps every 8.64 um on both layers. Narrow M7 straps (0.544 um every
+10.8 um) join the mesh to the spine's M6 straps and to the tiles' M6 supply pins, and leave
+nine tenths of M7 to signals. Over each SRAM the vias from M8 down to the M5 grid step
+through M7 straps every 5.4 um and M6 straps every 2.7 um, twice the spine's density.
 
 The feed points are 56 package bumps, 16 um pads on a 40 um checkerboard (seven columns by
 eight rows, VDD and VSS alternating). Each bump feeds the M9 straps of its own net that it
-covers, and these points are given to sign-off as power sources. The drop measured with
-this pattern is given per run in the Integration Notes, section Power.
+covers, at points 2 um apart along the 16 um of the pad, which gives 416 feed points per
+net. These points are given to sign-off as power sources. The drop measured with this
+pattern is given in the Integration Notes, section Power.
 
 LVT is the primary threshold voltage for flip-flops and clock buffers. SLVT is used only
 where timing needs it and stays at or under 28% of the cells of each level, for the leakage
@@ -713,18 +737,18 @@ Cell counts
    * - Tile, each of eight
      - about 26,000
      - 24,277
-     - 30,143
-     - tile-route-2
+     - 30,185
+     - release-1
    * - Top, its own logic
      - about 9,800 (first estimate 14,000)
      - 9,811
-     - 16,752
-     - top-route-3
+     - 17,490
+     - release-1
    * - Whole block
      - about 222,000 in the first estimate
      - 204,027
-     - 257,896
-     - tile-route-2, top-route-3
+     - 258,970
+     - release-1
 
 Placed cells add the buffers of the clock trees and of timing and hold repair to the logic
 cells. Tap and fill cells are counted in neither. The first estimate of the top's own logic,
@@ -744,7 +768,7 @@ Tile outline
 
    * - Item
      - Value
-   * - Cell area after synthesis, 26,191 cells (tile-synth-1, LVT and RVT)
+   * - Cell area after synthesis, 26,191 cells in LVT and RVT (release-1, as in tile-synth-1)
      - 3,358.6 um2
    * - SDFH swap, 3,157 flip-flops at 0.0729 um2 each
      - 230.2 um2
@@ -760,8 +784,8 @@ Tile outline
      - 6,422.2 um2, 55.9% at the start
    * - Outline, with 0.54 um at the sides and top and 1.08 um at the pin edge
      - 60.102 x 110.43 um, 6,637 um2
-   * - Routed (tile-route-2)
-     - 30,143 cells, 61.6%
+   * - Routed (release-1)
+     - 30,185 cells, 61.8%
    * - History region
      - 17.0 x 88.3 um, 23.4% of the core
 
@@ -777,7 +801,7 @@ A channel carries only the wires of the south pins, and no cells. The widest gro
 AHB-Lite data wires, needs about 64 x 0.048 = 3.1 um of M5 tracks, so we take 10 um, which
 leaves room to spare and stays under the 12 um limit. Rounded up to whole sites it is 186
 sites, 10.044 um. Each tile is then moved by less than a track so that its pins land on
-their tracks, which leaves channels of 10.03 to 10.07 um (top-route-4).
+their tracks, which leaves channels of 10.03 to 10.07 um (release-1).
 
 Spine height
 ------------
@@ -801,7 +825,7 @@ The core is four tiles and three channels wide and two tiles and the spine high:
 A margin of 2.16 um (40 sites, 8 rows) on each side holds the pins and the ends of the M8
 and M9 mesh, which gives a die of 274.86 x 321.30 um, 88,313 um2. The plan's first estimate
 of about 280 x 282 um assumed the 81 um tile. The spine is 270.54 x 96.12 um, 26,004 um2. Its
-seven macros take 4,213 um2 and the top's own cells 2,142 um2 (top-route-3), so the spine
+seven macros take 4,213 um2 and the top's own cells 2,251 um2 (release-1), so the spine
 has room for the repeaters and wide buses of the broadcast and the output path.
 
 IR drop
@@ -835,42 +859,46 @@ SRAM macro grid
 ---------------
 
 Each SRAM takes its current from its M4 supply stripes through the M5 macro grid, which is
-fed from M8 by stacked vias. We size the stacks at the SS supply of 0.63 V, which gives the
-larger current, and allow them 7 mV of the top's 12.6 mV, leaving the rest for the mesh. One
-single-cut stack from M8 to M5 (V7, V6 and V5) is about 8.2 + 8.2 + 11.8 = 28.2 ohms with the
-kit's via resistances, so a macro drawing I needs at least I x 28.2 / 7 mV stacks on each
-supply net.
+fed from M8 through vias that step down through M7 and M6 straps. We size the vias at the SS
+supply of 0.63 V, which gives the larger current, and allow them 7 mV of the top's 12.6 mV,
+leaving the rest for the mesh. One single-cut stack from M8 to M5 (V7, V6 and V5) is about
+8.2 + 8.2 + 11.8 = 28.2 ohms with the kit's via resistances, so a macro drawing I needs at
+least I x 28.2 / 7 mV such stacks on each supply net, or as many cuts at each via level.
 
-.. list-table:: Stacked vias per supply net (estimates, from the specification's macro power)
+.. list-table:: Vias per supply net (needs estimated from the specification's macro power)
    :header-rows: 1
-   :widths: 22 14 22 20 22
+   :widths: 18 12 18 20 32
 
    * - Macro
      - Power
      - Current at 0.63 V
-     - Stacks, at least
-     - Stacks built, fewest
+     - Single-cut stacks needed
+     - V5 / V6 / V7 vias built, fewer net (release-1)
    * - 256x128
      - 8 mW
      - 12.7 mA
      - 52
-     - 120
+     - 372 / 93 / 27
    * - 256x64
      - 5 mW
      - 7.9 mA
      - 32
-     - 48
+     - 180 / 45 / 12
    * - 256x32
      - 3 mW
      - 4.8 mA
      - 20
-     - 24
+     - 90 / 15 / 5
 
 The power grid script lays one pitch of M5 strap pairs over every SRAM, set by the densest
-need, so each macro gets more stacks than it needs. The last column counts, over each macro,
-the stacks of whichever supply net has fewer. Multi-cut vias of the same total resistance
-could replace single stacks. The macros have a typical-only view, so their currents and the
-drop near them remain estimates.
+need. Above it the vias do not stack straight up to M8, because such a stack left M6 and M7
+pads that break the kit's width and via enclosure rules. They land on M6 straps every 2.7 um
+and M7 straps every 5.4 um laid over the macro as in the spine, at twice its density. A V5
+via there has 2 cuts, a V6 via 28 and a V7 via 147, so every level has far more cuts than
+the stacks that the table asks for. Over a deskew SRAM, for example, the net with fewer vias
+has 180 V5 cuts, 420 V6 cuts and 735 V7 cuts against the 20 needed. The last column counts,
+over each macro, the vias at each level of whichever supply net has fewer. The macros have a
+typical-only view, so their currents and the drop near them remain estimates.
 
 
 Verification

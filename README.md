@@ -45,7 +45,7 @@ column names another run.
 | tile registers against the spine | each tile within 30 ps of the spine registers' mean | worst tile +14.8 ps at SS, -6.5 ps at FF | `make clock-report` |
 | layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held at both levels | sign-off `routing` |
 | static IR drop | 3% per rail (top 2.0%, tile 1.0%) | tile 3.1 mV (0.50% of 0.63 V); top VDD 10.3 mV (1.63%), VSS 13.4 mV (2.13%, open) | sign-off `ir`, `make ir-report` |
-| power, workload at TT | | tile 13.25 mW, top 164.9 mW (155.9 mW in the SRAMs' specified figures) | sign-off `power` |
+| power, workload at TT | | tile 13.25 mW, top 164.9 mW (155.9 mW of it in the eight tiles and the SRAMs) | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean, both levels | sign-off `drc`, `lvs` |
 | flat timing | met across the hierarchy, both modes, SS and FF | see runs/release-1.rst | `make flat-timing` |
 | coverage | 90% lines and branches | 100% lines, 100% branches, both levels | sign-off `coverage` |
