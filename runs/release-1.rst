@@ -29,10 +29,12 @@ Sign-off
 ``lock`` is not applicable in the clone, which has no lock beside it; the
 working copy passes ``signoff lock``. ``record`` was written by this run
 (runs/signoff.csv). With the release bars the tile passed again, its
-record compared::
+record compared, and so did the top::
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS recombiner_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS recombiner: 30 passed; not applicable: lock, frozen, antenna, rebuilt
 
 Main figures:
 

@@ -13,7 +13,7 @@ top-level logic with seven SRAMs.
 
 Release 1.0 is commit `aca1578`, built and judged by one `make signoff` from a clean checkout
 (run release-1, record in runs/release-1.rst). `signoff` gives `SIGNOFF PASS` at both levels,
-`recombiner_tile` and `recombiner`, and `signoff run --release` passes on the tile. Two of the
+`recombiner_tile` and `recombiner`, and `signoff run --release` passes on both levels. Two of the
 project's own checks failed on that run, so the design is not signed off in full:
 
 - The history-region report found one repair buffer of a history net 0.8 um outside the
