@@ -117,5 +117,13 @@ The IR report's miss is the VSS pin of the leaf buffer that clocks the
 deskew SRAM gen_deskew[1], at (30.08, 204.66), in the spine's top row.
 That buffer is a BUFx12 driving one pin. Sign-off passes it against its
 own 0.70 V supply (1.92%); the project's report holds the drop to 2.0% of
-0.63 V. The buffer is a BUFx4f from the next commit on, which is being
-checked on a development build.
+0.63 V. From commit ``b95cd18`` the SRAM leaves are BUFx4f. A development
+build of the top at that commit with the released tile (top-route-7) was
+run through sign-off's ir, power, slack, clocks, electrical and grid
+checks, all passing, and the project's IR report then reads::
+
+   VDD       0.700   451574    10.23    1.62%      4.597  gen_deskew\[0\].u_lane/u_history/u_macro/VDD (26.32, 139.73) M1
+   VSS       0.000   451574    11.77    1.87%      3.918  gen_deskew\[1\].u_lane_u_history_u_macro_clock/VSS (30.29, 204.66) M1
+   IR PASS: every rail within 2.00% of 0.63 V
+
+Both fixes still need one whole make signoff to close the rows.

@@ -21,7 +21,9 @@ project's own checks failed on that run, so the design is not signed off in full
   fence since commit `9dbe9c3`; a development tile built with it passes the report.
 - The project's IR report, which judges the drop against the specification's 0.63 V, read VSS
   13.4 mV (2.13%, limit 2.0%) at the leaf buffer of one deskew SRAM's clock, at the spine's edge.
-  Sign-off's own IR check passes (1.92% of its 0.70 V).
+  Sign-off's own IR check passes (1.92% of its 0.70 V). The flow drives that leaf with a BUFx4f
+  since commit `b95cd18`; a development build of the top with it (top-route-7, with the released
+  tile) reads VSS 11.8 mV (1.87%) and VDD 10.2 mV (1.62%), and its report passes.
 
 Both stand in signoff/pending with their figures. Every other check of the project's own passed
 on the same run (listed in the record). The figures below are from release-1 unless the last
