@@ -80,7 +80,8 @@
       "+test=saturation",
       "+test=ahb",
       "+test=core_reset",
-      "+test=ahb_reset"
+      "+test=ahb_reset",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -162,7 +162,9 @@ The 256x128 SRAM holds 16 sets of 16 row words. The word address is
 127 to 96 are written as zero and ignored. The macro has no write mask, so a word is always
 written whole. AHB writes gather the 96 tap bits in a staging register in ``hclk``, and the
 write that completes the word commits it through a one-entry buffer in the core. The
-loader's reads have priority over that buffer. Coefficients in the SRAM survive both resets.
+buffer takes the word in the ``clk`` cycle in which the commit arrives and writes it in the
+next cycle, unless the loader reads the SRAM then. The loader's reads have priority over that
+buffer. Coefficients in the SRAM survive both resets.
 
 
 Set loader
@@ -519,8 +521,10 @@ third if it asserts just before an edge) and closes at the second edge after the
 reset is released. A request answered in the first two cycles of a core reset is still
 served. A commit is then written, because the SRAM keeps its contents, and a settings write
 answers OKAY and comes into effect with the settings fetch after the reset. A request
-answered in the two cycles after the release is refused. STATUS.CORE_RESET is taken from
-the same synchronized state.
+answered in the two cycles after the release is refused. Because a commit is answered from
+the buffer one cycle after it arrives, one that arrives in the cycle before the window opens
+is refused as well, and a core reset of L cycles refuses commits that arrive in L + 3
+consecutive cycles. STATUS.CORE_RESET is taken from the same synchronized state.
 
 The refill is answered two ``clk`` cycles after it arrives. A core reset that asserts just
 before a ``clk`` edge can leave the core's copy half cleared for one cycle, before the
@@ -948,6 +952,11 @@ latency of at most 12 cycles.
    * - ``ahb_reset``
      - ``hresetn`` alone in mid-traffic and during a write, readback after the refill, an
        access in the first cycle after, and each order of release with the core reset.
+   * - ``reset_edges``
+     - Commits at a fixed ``hclk`` edge against core resets of 16 and 21 cycles moved one
+       ``clk`` cycle per trial (exactly L + 3 consecutive trials refused, the rest written),
+       and the first read and staging write after a mid-traffic ``hresetn``, answered no
+       sooner than the refill's shortest path allows.
 
 The sign-off testbench check also builds the bench with ``RECOMBINER_MAC_UNITS`` defined as
 8 and runs ``workload`` and ``bubbles`` in that build. A four-state simulation in Icarus,

@@ -688,6 +688,33 @@ module recombiner_tb;
     end
   end
 
+  // Earliest edge at which the master can see the first answer after
+  // hresetn. Every step of the refill is taken at its shortest, so the slave
+  // may answer later but never sooner.
+  realtime refill_ready_ns = 0.0;
+
+  initial begin : refill_timing
+    forever begin
+      @(posedge hresetn);
+
+      // Slave reset held at two edges, refill request at the third
+      repeat (3) @(posedge hclk);
+
+      // Request synchronizer in clk
+      repeat (2) @(posedge clk);
+
+      // Answered in the second cycle after it arrives
+      repeat (3) @(posedge clk);
+
+      // Acknowledge synchronizer in hclk
+      repeat (2) @(posedge hclk);
+
+      // Registers refilled, then the answer read from them
+      repeat (2) @(posedge hclk);
+      refill_ready_ns = $realtime;
+    end
+  end
+
   // AHB-Lite master. Callers fill a sequence of transfers and hand it to one
   // master process, which runs it with pipelined address and data phases,
   // checks each response and brings the bench copies up to date.
@@ -705,6 +732,7 @@ module recombiner_tb;
   integer seq_resp [0:SEQUENCE_MAX-1];
   integer seq_waits [0:SEQUENCE_MAX-1];
   logic [31:0] seq_rdata [0:SEQUENCE_MAX-1];
+  realtime seq_answer_ns [0:SEQUENCE_MAX-1];
   integer seq_count = 0;
   integer seq_default = RESP_OKAY;
   bit seq_request = 1'b0;
@@ -735,6 +763,7 @@ module recombiner_tb;
     seq_resp[seq_count] = RESP_ABORTED;
     seq_waits[seq_count] = 0;
     seq_rdata[seq_count] = 32'd0;
+    seq_answer_ns[seq_count] = 0.0;
     seq_count = seq_count + 1;
   endtask
 
@@ -882,6 +911,7 @@ module recombiner_tb;
         if (seq_data >= 0) begin
           seq_resp[seq_data] = hresp ? RESP_ERROR : RESP_OKAY;
           seq_rdata[seq_data] = hrdata;
+          seq_answer_ns[seq_data] = $realtime;
         end
         if (seq_next < seq_count && seq_gap_left == 0) begin
           seq_data = seq_next;
@@ -2064,12 +2094,18 @@ module recombiner_tb;
     seq_add(coef_address(word, 2), 1'b1, coef_image[word + 32][95:64], 0);
     seq_run();
     wait (!reset_busy);
-    ahb_write(coef_address(word, 1), coef_image[word + 32][63:32], RESP_OKAY);
-    if (coef_word[word] !== coef_image[word + 32])
-      fail("bench staging model missed a commit");
     wait_status(STATUS_READY, 1'b1, 40);
     if (!seg_active)
       fail("segment not restarted after the core reset");
+
+    // The reload after the reset may read the word before or after a commit
+    // made as the reset ends, and either order is allowed. The commit waits
+    // until sample 0 has taken the reloaded set, so the segment keeps the old
+    // word.
+    wait_status(STATUS_LOAD_BUSY, 1'b0, 60);
+    ahb_write(coef_address(word, 1), coef_image[word + 32][63:32], RESP_OKAY);
+    if (coef_word[word] !== coef_image[word + 32])
+      fail("bench staging model missed a commit");
     wait_outputs(100, 2000);
 
     // A core reset while a set loads. The fetch after it loads the selected
@@ -2300,6 +2336,111 @@ module recombiner_tb;
     finish_segment();
   endtask
 
+  task automatic run_reset_edges();
+    integer length;
+    integer trials;
+    integer word;
+    integer refused;
+    integer first_refused;
+    integer last_refused;
+    string outcome;
+    power_up();
+    write_set(5, 2);
+
+    // Commits against a core reset of each length, which moves one clk cycle
+    // from trial to trial while the commit stays at a fixed hclk edge. The
+    // core answers ERROR from the second clk edge after rst_n falls to the
+    // second edge after its own reset is released, length + 2 cycles. A
+    // commit that arrives in the cycle before that window is written from the
+    // commit buffer in the window's first cycle and is refused as well, so
+    // exactly length + 3 neighbouring trials must answer ERROR. No set has
+    // been selected yet, so no load holds the coefficient store.
+    for (integer pass = 0; pass < 2; pass = pass + 1) begin
+      length = pass == 0 ? 16 : 21;
+      trials = length + 24;
+      refused = 0;
+      first_refused = -1;
+      last_refused = -1;
+      outcome = "";
+      for (integer k = 0; k < trials; k = k + 1) begin
+        word = (5 << 4) | (k % 16);
+        seq_clear();
+        seq_add(coef_address(word, 0), 1'b1, $urandom, 0);
+        seq_add(coef_address(word, 2), 1'b1, $urandom, 0);
+        seq_run();
+        wait_hclk(1);
+        fork
+          begin
+            wait_clk(k);
+            start_core_reset(length);
+          end
+          begin
+            wait_hclk(1 + length / 4);
+            ahb_write(coef_address(word, 1), $urandom, RESP_ANY);
+          end
+        join
+        if (seq_resp[0] == RESP_ERROR) begin
+          refused = refused + 1;
+          if (first_refused < 0)
+            first_refused = k;
+          last_refused = k;
+          outcome = {outcome, "E"};
+        end else begin
+          outcome = {outcome, "."};
+        end
+        wait (!reset_busy);
+        wait_status(STATUS_READY, 1'b1, 40);
+        wait_credits(CREDIT_DEADLINE);
+      end
+      $display("commits against a %0d-cycle core reset: %s", length, outcome);
+      if (first_refused <= 0 || last_refused >= trials - 1)
+        fail($sformatf("commit trials did not span the ERROR window of a %0d-cycle reset", length));
+      if (last_refused - first_refused + 1 != refused)
+        fail($sformatf("commit refusals not contiguous around a %0d-cycle reset", length));
+      if (refused != length + 3)
+        fail($sformatf("%0d commits refused around a %0d-cycle core reset, expected %0d", refused,
+                       length, length + 3));
+    end
+
+    // The next load of the set shows that every OKAY wrote its word and
+    // every ERROR left it alone
+    select_set(5);
+    write_delays(0, 1, 2, 3);
+    mc_latency = 5;
+    up_mode = 0;
+    enable_segment(-1);
+    send(200);
+    finish_segment();
+
+    // hresetn alone in mid-traffic, with a read and then a staging write in
+    // the first hclk cycle after the release. Neither can be answered before
+    // the refill allows.
+    enable_segment(-1);
+    send(20000);
+    wait_outputs(100, 2000);
+    for (integer k = 0; k < 2; k = k + 1) begin
+      fork
+        ahb_reset(3 + k);
+        begin
+          wait (hresetn === 1'b0);
+          if (k == 0)
+            check_register(ADDR_CTRL);
+          else
+            ahb_write(coef_address(200, 1), $urandom, RESP_OKAY);
+        end
+      join
+      wait_hclk(2);
+      if (seq_answer_ns[0] < refill_ready_ns)
+        fail($sformatf("first transfer after hresetn answered at %0.2f ns, before the refill can end at %0.2f ns",
+                       seq_answer_ns[0], refill_ready_ns));
+      if (seq_waits[0] == 0)
+        fail("first transfer after hresetn answered without waiting for the refill");
+      check_all_registers();
+    end
+    mc_send_left = 0;
+    finish_segment();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2328,6 +2469,8 @@ module recombiner_tb;
       run_core_reset();
     else if (test_name == "ahb_reset")
       run_ahb_reset();
+    else if (test_name == "reset_edges")
+      run_reset_edges();
     else
       fail("unknown run");
     wait_clk(20);

@@ -81,7 +81,7 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
 | folder | contents |
 |---|---|
 | rtl/ | Verilog RTL, one module per file; `recombiner` is the top, `recombiner_tile` the hardened tile |
-| tb/ | self-checking top-level testbench (eleven runs) and the tile-alone testbench |
+| tb/ | self-checking top-level testbench (twelve runs) and the tile-alone testbench |
 | model/ | bit-exact reference model in Python and the generator of the vectors in tests/cases/ |
 | tests/ | vectors, the four-state power-up bench, planted design-review faults (tests/faults/), and bad inputs for the project's own checks |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
