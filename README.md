@@ -7,51 +7,51 @@ overlap left by mixing. It is built in the ASAP7 PDK for 1.0 GHz at SS, 0.63 V, 
 instances of one hardened tile (sixteen 10x12 multiply-accumulate units each) around a spine of
 top-level logic with seven SRAMs.
 
-![Released top (release-1): eight tiles around the spine with its seven SRAMs](runs/top-route.png)
+![Top of release-2: eight tiles around the spine with its seven SRAMs](runs/top-route.png)
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit `aca1578`, built and judged by one `make signoff` from a clean checkout
-(run release-1, record in runs/release-1.rst). `signoff` gives `SIGNOFF PASS` at both levels,
-`recombiner_tile` and `recombiner`, and `signoff run --release` passes on both levels. Two of the
-project's own checks failed on that run, so the design is not signed off in full:
+The latest full run is release-2 (record in runs/release-2.rst). One `make signoff` from a clean
+checkout built the tile, its views, the top and the hand-off views with commit `0071602`'s flow, and
+`signoff` gives `SIGNOFF PASS` at both levels, `recombiner_tile` and `recombiner`. `signoff run
+--release` passes on the tile. Every check of the project's own passed on that run except one, so
+the design is not signed off in full:
 
-- The history-region report found one repair buffer of a history net 0.8 um outside the
-  history fence (region share and operand distance pass). The flow joins such buffers to the
-  fence since commit `9dbe9c3`; a development tile built with it passes the report.
-- The project's IR report, which judges the drop against the specification's 0.63 V, read VSS
-  13.4 mV (2.13%, limit 2.0%) at the leaf buffer of one deskew SRAM's clock, at the spine's edge.
-  Sign-off's own IR check passes (1.92% of its 0.70 V). The flow drives that leaf with a BUFx4f
-  since commit `b95cd18`; a development build of the top with it (top-route-7, with the released
-  tile) reads VSS 11.8 mV (1.87%) and VDD 10.2 mV (1.62%), and its report passes.
+- The project's IR report, which judges the drop against the specification's 0.63 V, reads VSS
+  12.9 mV (2.04%, limit 2.0%) in the spine row just above two deskew SRAMs. Sign-off's own IR
+  check passes (1.84% of its 0.70 V). The row's VSS rail had no via to the spine's straps,
+  because the SRAM grid's halo covered its lower edge by 5 nm. The grid's halo is now 0.1 um
+  inside the rows' halo, which gives that rail its vias. This fix has not yet been through a
+  whole run.
 
-Both stand in signoff/pending with their figures. Every other check of the project's own passed
-on the same run (listed in the record). The figures below are from release-1 unless the last
-column names another run.
+The miss stands in signoff/pending with its figures. Release 1.0 (commit `aca1578`, run
+release-1, runs/release-1.rst) also gave `SIGNOFF PASS` at both levels, with the region report
+and the IR report failing. The history-region fix of that record passes on release-2. The
+figures below are from release-2 unless the last column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile setup +22.3 ps, hold +11.8 ps (FF); top setup +9.7 ps, hold +8.3 ps (FF) | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | tile setup +8.5 ps, hold +12.2 ps (FF); top setup +5.5 ps, hold +10.4 ps (FF) | sign-off `slack` |
 | throughput | one beat per cycle at 16 units (99% or more) | 100.0% with 16 units; 50.0% in the 8-unit build | bench `workload` |
 | multiply-accumulate units per tile | 16 planned, 8 accepted | 16 | |
 | tile cells | about 26,000 (ceiling 52,000) | 24,277 logic cells, 30,185 placed with buffers | sign-off `size`, `placement` |
-| top cells of its own | about 9,800 (first estimate 14,000; ceiling 28,000) | 9,811 logic cells, 17,490 placed with buffers | sign-off `size`, `placement` |
-| all cells | about 222,000 in the first estimate | 204,027 logic cells, 258,970 placed with buffers | sign-off `levels` |
+| top cells of its own | about 9,800 (first estimate 14,000; ceiling 28,000) | 9,811 logic cells, 17,436 placed with buffers | sign-off `size`, `placement` |
+| all cells | about 222,000 in the first estimate | 204,027 logic cells, 258,916 placed with buffers | sign-off `levels` |
 | outline | frozen: tile 6,640 um2, top 88,320 um2 at most | tile 60.102 x 110.43 um (6,637.1 um2), top 274.86 x 321.30 um (88,312.5 um2) | sign-off `goals` |
 | tile utilization | 56% starting | 61.8% routed | sign-off `placement` |
 | channels between tiles | 12 um at most | 10.03 to 10.07 um | top-floorplan-1 |
 | SLVT share | 28% of cells per level at most | tile 0.2%, top 1.5% | `make slvt-share` |
-| history region | 30% of the tile at most, operand registers within 25 um | 23.4%, farthest 20.2 um; one repair buffer outside the fence (open, see above) | `make tile-region` |
-| registers on port paths | within 30 ps of the mean at SS (sign-off) | tile 20.8 ps, top 9.9 ps (`clk`), 13.6 ps (`hclk`) | sign-off `clocks` |
-| clock pin slew | 60 ps at TT | tile 46.2 ps, top 20.2 ps | sign-off `clocks` |
-| tile registers against the spine | each tile within 30 ps of the spine registers' mean | worst tile +14.8 ps at SS, -6.5 ps at FF | `make clock-report` |
+| history region | 30% of the tile at most, operand registers within 25 um | 23.4%, farthest 20.2 um, every history cell inside the fence | `make tile-region` |
+| registers on port paths | within 30 ps of the mean at SS (sign-off) | tile 19.2 ps, top 13.8 ps (`clk`), 14.0 ps (`hclk`) | sign-off `clocks` |
+| clock pin slew | 60 ps at TT | tile 48.0 ps, top 19.0 ps | sign-off `clocks` |
+| tile registers against the spine | each tile within 30 ps of the spine registers' mean | worst tile +17.2 ps at SS, +5.5 ps at FF | `make clock-report` |
 | layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held at both levels | sign-off `routing` |
-| static IR drop | 3% per rail (top 2.0%, tile 1.0%) | tile 3.1 mV (0.50% of 0.63 V); top VDD 10.3 mV (1.63%), VSS 13.4 mV (2.13%, open) | sign-off `ir`, `make ir-report` |
-| power, workload at TT | | tile 13.25 mW, top 164.9 mW (155.9 mW of it in the eight tiles and the SRAMs) | sign-off `power` |
+| static IR drop | 3% per rail (top 2.0%, tile 1.0%) | tile 3.1 mV (0.50% of 0.63 V); top VDD 10.2 mV (1.62%), VSS 12.9 mV (2.04%, open) | sign-off `ir`, `make ir-report` |
+| power, workload at TT | | tile 13.24 mW, top 164.6 mW (155.7 mW of it in the eight tiles and the SRAMs) | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean, both levels | sign-off `drc`, `lvs` |
-| flat timing | met across the hierarchy, both modes, SS and FF | see runs/release-1.rst | `make flat-timing` |
+| flat timing | met across the hierarchy, both modes, SS and FF | see runs/release-2.rst | `make flat-timing` |
 | coverage | 90% lines and branches | 100% lines, 100% branches, both levels | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off `mutants` |
 | planted design-review faults | each caught | 6 of 6 | sign-off `faults` |
 
 MAC_UNITS is 16, the planned value. The SRAMs have a typical timing view only, so every figure that
@@ -59,20 +59,20 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
 
 ### Known weaknesses
 
-- The top's setup margin at SS is +9.7 ps, on the memory port's input paths. Their port
-  budget counts from the spine registers' mean arrival with no common-path credit, and the hold
-  buffers that FF needs on them take setup at SS.
-- The build is repeatable at a fixed thread count. A tile built at six threads in place of eight
-  (with the region fix) came out at +8.5 ps of setup at SS against +22.3 ps, so figures from
-  builds at other thread counts differ.
-- Mutant survivors of the top that no check at its ports can tell from the design:
-  - A commit buffer held one cycle longer writes a commit refused in the last cycle of the ERROR
-    window and answers it OKAY, so store and answer still agree. The window's edge moves with the
-    clock-domain crossing, which the ports cannot see.
-  - With the first stage of the slave's reset synchronizer not reset, the first access after
-    `hresetn` waits one `hclk` less. The specification sets no minimum for the refill.
-  - The even tile's pending-swap flag is never set at the top, because every mark falls on an even
-    sample, which is that tile's own trigger. The tile-alone bench catches the same change.
+- Setup margins at SS are thin: +5.5 ps at the top, on the memory port's input paths, and +8.5 ps
+  in the tile, on a coefficient input with five hold buffers. Both are port paths whose budget
+  counts from the registers' mean clock arrival with no common-path credit, and the hold buffers
+  that FF needs on them take setup at SS.
+- The build is repeatable at a fixed thread count. The earlier reading of a thread-count spread
+  (+8.5 against +22.3 ps in the tile) came from the history-fence change, which release-2 shows
+  at eight threads as well. Builds at other thread counts have not been compared since.
+- One mutant survivor of the top (control draw, 19 of 20): the even tile's pending-swap flag is
+  never set at the top, because the set loader marks only even samples, which are that tile's own
+  trigger, so no legal input reaches it. The tile-alone bench, which marks odd samples, catches the
+  same change.
+- The `reset_edges` run takes the commit buffer's write as one `clk` cycle after the commit
+  arrives, as the specification now states, and reads the refill's two-cycle answer as the
+  acknowledge changing at the end of the second cycle.
 - The metastable case of RTL-1 (a core reset at a `clk` edge during a commit) cannot be simulated;
   the crossing check covers the synchronizer's structure only.
 
