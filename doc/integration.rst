@@ -16,10 +16,11 @@ missed on that run, the top's ``VSS`` drop (see Power) and one repair buffer jus
 tile's history fence, so the design is not signed off in full. Most figures are the run's own
 reports and hand-off views. Top pin positions, tile placements, the clock arrivals at TT and at
 the SRAM clock pins, and the hold of the scan inputs were read afterwards from its routed
-databases, the timing in one session per corner set up as sign-off sets it. The flow has
-changed in one place since: the leaf buffer at each SRAM clock pin is now a BUFx4f, where
-release-1 built a BUFx12, and no full run has measured it yet. Positions are in um from the
-lower-left corner of the level named, as drawn (R0).
+databases, the timing in one session per corner set up as sign-off sets it. A later full run,
+release-2, built the same outlines and pins with two changes to the flow: repair cells of
+history nets join the history fence, and the leaf buffer at each SRAM clock pin is a BUFx4f,
+where release-1 built a BUFx12. Its figures are in its own record, and the power section gives
+its drops. Positions are in um from the lower-left corner of the level named, as drawn (R0).
 
 
 Outline and pins
@@ -491,6 +492,11 @@ bumps is outside the block's budget.
      - 12.6 mV
      - ``VDD`` 10.29 mV (1.63%), ``VSS`` 13.43 mV (2.13%), over the share
      - release-1
+   * - Top, as above
+     - 2.0%
+     - 12.6 mV
+     - ``VDD`` 10.22 mV (1.62%), ``VSS`` 12.87 mV (2.04%), over the share
+     - release-2
 
 The drops come from sign-off's static analysis with the workload's power at TT, read by the
 project's IR report. Sign-off solves at 0.70 V and judges the drop against that, so it passed
@@ -498,8 +504,12 @@ both levels of release-1 (at the top 1.47% on ``VDD`` and 1.92% on ``VSS`` of 0.
 tile 0.45%). Against the specification's 0.63 V the top's ``VSS`` is over its share by 0.8 mV,
 an open item of Release 1.0. That drop lies at the ``VSS`` pin of the leaf buffer that clocks
 the deskew SRAM ``gen_deskew[1]``, at (30.08, 204.66) in the top row of the spine, where
-release-1 had a BUFx12 driving the one clock pin. The flow now places a BUFx4f there, and its
-drop has not yet been measured. The worst ``VDD`` drop is at a clock tree buffer at
+release-1 had a BUFx12 driving the one clock pin. With a BUFx4f there, release-2 read 12.87 mV
+at the same place. The whole row at y = 204.66 reads about 12.7 mV, fillers included, because its
+``VSS`` rail had no via to the spine's straps over the two SRAM columns: the rows are cut 2.0 um
+from each SRAM, and the SRAM grid's halo of 2.0 um, inside which pdngen drops the spine's straps,
+covered the rail's lower edge by 5 nm. The grid's halo is now 1.9 um, which puts the vias on
+that rail, and no full run has measured it yet. The worst ``VDD`` drop is at a clock tree buffer at
 (46.71, 181.17), beside the deskew SRAMs, whose own ``VDD`` pins drop 10.24 mV.
 
 With the workload the block draws 164.9 mW at TT (release-1), of which each tile takes

@@ -63,8 +63,13 @@ foreach {name power_mw} {fakeram7_256x32 3.0 fakeram_256x64 5.0 fakeram_256x128 
 # track. Straps start 0.5 um in from the lower-left corner.
 set sram_pitch [expr {floor($sram_pitch / 0.048) * 0.048}]
 puts [format "SRAM M5 straps: a pair every %.3f um" $sram_pitch]
+
+# The grid's halo is 0.1 um inside the rows' halo of 2.0 um. With both at
+# 2.0, the outer rail of the first row beside an SRAM lay 5 nm inside the
+# grid's halo and got no via to the spine straps, so it was fed only from
+# beyond the SRAM (VSS 12.9 mV at the deskew SRAMs' clock leaves, release-2).
 define_pdn_grid -name sram -macro -voltage_domains CORE \
-  -cells {fakeram7_256x32 fakeram_256x64 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_256x32 fakeram_256x64 fakeram_256x128} -halo {1.9 1.9 1.9 1.9}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_pitch -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 
