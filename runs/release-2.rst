@@ -24,12 +24,12 @@ Sign-off
 
 ``lock`` is not applicable in the clone, which has no lock beside it. The
 ``record`` rows (runs/signoff.csv) were written by this run. With the release
-bars the tile passed again with its record compared::
+bars both levels passed again, their records compared::
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS recombiner_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-
-The top's release run is in runs/signoff/release-2-top-release.txt.
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS recombiner: 30 passed; not applicable: lock, frozen, antenna, rebuilt
 
 ======================================  ==================  ==================
 figure                                  recombiner_tile     recombiner

@@ -13,8 +13,8 @@ top-level logic with seven SRAMs.
 
 The latest full run is release-2 (record in runs/release-2.rst). One `make signoff` from a clean
 checkout built the tile, its views, the top and the hand-off views with commit `0071602`'s flow, and
-`signoff` gives `SIGNOFF PASS` at both levels, `recombiner_tile` and `recombiner`. `signoff run
---release` passes on the tile. Every check of the project's own passed on that run except one, so
+`signoff` gives `SIGNOFF PASS` at both levels, `recombiner_tile` and `recombiner`, and `signoff run
+--release` passes on both levels with the recorded figures compared. Every check of the project's own passed on that run except one, so
 the design is not signed off in full:
 
 - The project's IR report, which judges the drop against the specification's 0.63 V, reads VSS
