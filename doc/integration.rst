@@ -509,7 +509,9 @@ at the same place. The whole row at y = 204.66 reads about 12.7 mV, fillers incl
 ``VSS`` rail had no via to the spine's straps over the two SRAM columns: the rows are cut 2.0 um
 from each SRAM, and the SRAM grid's halo of 2.0 um, inside which pdngen drops the spine's straps,
 covered the rail's lower edge by 5 nm. The grid's halo is now 1.9 um, which puts the vias on
-that rail, and no full run has measured it yet. The worst ``VDD`` drop is at a clock tree buffer at
+that rail. A development top with it and release-2's tile (top-ir-1) read 10.80 mV (1.71%) on
+``VSS``, at a clock tree buffer between the deskew SRAMs, and 5.49 mV in that row. No full run
+has measured it yet. The worst ``VDD`` drop is at a clock tree buffer at
 (46.71, 181.17), beside the deskew SRAMs, whose own ``VDD`` pins drop 10.24 mV.
 
 With the workload the block draws 164.9 mW at TT (release-1), of which each tile takes

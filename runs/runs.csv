@@ -20,3 +20,4 @@ release-1 top,aca1578,make signoff from a clean checkout,9.7,0,8.3,0,0,2250.9
 top-route-7,b95cd18 (flow),"sign-off ir, power, slack, clocks (dev; released tile)",8.5,0,11.1,0,,
 release-2 tile,0071602,make signoff from a clean checkout,8.5,0,12.2,0,0,3932.4
 release-2 top,0071602,make signoff from a clean checkout,5.5,0,10.4,0,0,2241.4
+top-ir-1,0e0b544 (flow),sign-off whole (dev; release-2 tile),5.5,0,10.4,0,0,2241.4
