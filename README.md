@@ -22,8 +22,9 @@ the design is not signed off in full:
   check passes (1.84% of its 0.70 V). The row's VSS rail had no via to the spine's straps,
   because the SRAM grid's halo covered its lower edge by 5 nm. The grid's halo is now 0.1 um
   inside the rows' halo (commit `0e0b544`), which gives that rail its vias. A development top
-  built with it on release-2's tile (top-ir-1) reads VSS 10.8 mV (1.71%) and passes sign-off
-  whole, with the same slack. The fix has not yet been through one whole `make signoff`.
+  built with it on release-2's tile (top-ir-1) reads VSS 10.8 mV (1.71%), with the same slack.
+  It passes every sign-off check, levels, power, ir and record on a second run once the tile's
+  report was in its build folder. The fix has not yet been through one whole `make signoff`.
 
 The miss stands in signoff/pending with its figures. Release 1.0 (commit `aca1578`, run
 release-1, runs/release-1.rst) also gave `SIGNOFF PASS` at both levels, with the region report
