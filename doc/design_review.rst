@@ -119,14 +119,17 @@ faults, patches in tests/faults/, and sign-off checks that each one fails its be
      - low
      - The broadcast ran east to west on M7, which is vertical in the kit.
      - East-west buses on M6, or M4 where free. M7 only north to south.
-     - The routing-layer check in CI, passed on the placed top. Open for the routed top and
-       its wire length by layer.
+     - The routing-layer check in CI, passed on the placed top, and sign-off ``routing`` on
+       the routed top of release-2 (M1 to M7 signals, 22,082 um on M6 and 1,317 um on M7).
    * - DR-13
      - low
      - With too few stacked vias the SRAM macro grid can miss the top's 2.0% drop budget.
      - The specification derives the stack count per macro and the power grid script
        places it.
-     - Open. The top's IR-drop run, with the drop near each SRAM, has not been made.
+     - The IR report of release-2 gives the drop within 10 um of each SRAM. The SRAM pins
+       are within the share (worst 10.22 mV, 1.62% of 0.63 V), but one spine row above two
+       deskew SRAMs reads 12.87 mV, because its rail had no via to the spine straps. Open
+       until a whole run with the grid fix of top-ir-1 (10.80 mV).
    * - R2-1
      - high
      - A second switch while a mark waited reloaded the shadow registers in place. A beat
