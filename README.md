@@ -14,8 +14,8 @@ top-level logic with seven SRAMs.
 The latest full run is release-2 (record in runs/release-2.rst). One `make signoff` from a clean
 checkout built the tile, its views, the top and the hand-off views with commit `0071602`'s flow, and
 `signoff` gives `SIGNOFF PASS` at both levels, `recombiner_tile` and `recombiner`, and `signoff run
---release` passes on both levels with the recorded figures compared. Every check of the project's own passed on that run except one, so
-the design is not signed off in full:
+--release` passes on both levels with the recorded figures compared. Every check of the project's
+own passed on that run except one, so the design is not signed off in full:
 
 - The project's IR report, which judges the drop against the specification's 0.63 V, reads VSS
   12.9 mV (2.04%, limit 2.0%) in the spine row just above two deskew SRAMs. Sign-off's own IR
@@ -64,7 +64,9 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
 - Setup margins at SS are thin: +5.5 ps at the top, on the memory port's input paths, and +8.5 ps
   in the tile, on a coefficient input with five hold buffers. Both are port paths whose budget
   counts from the registers' mean clock arrival with no common-path credit, and the hold buffers
-  that FF needs on them take setup at SS.
+  that FF needs on them take setup at SS. On the top's worst path the reference register's clock
+  arrives 70 ps after the capturing register's at SS (about 50 ps of it derate on the shared
+  0.5 ns of tree), and seven hold buffers add 200 ps.
 - The build is repeatable at a fixed thread count. The earlier reading of a thread-count spread
   (+8.5 against +22.3 ps in the tile) came from the history-fence change, which release-2 shows
   at eight threads as well. Builds at other thread counts have not been compared since.
