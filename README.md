@@ -65,8 +65,8 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
   in the tile, on a coefficient input with five hold buffers. Both are port paths whose budget
   counts from the registers' mean clock arrival with no common-path credit, and the hold buffers
   that FF needs on them take setup at SS. On the top's worst path the reference register's clock
-  arrives 70 ps after the capturing register's at SS (about 50 ps of it derate on the shared
-  0.5 ns of tree), and seven hold buffers add 200 ps.
+  arrives 70 ps after the capturing register's at SS (45 ps of it is derate on the 0.4 ns of
+  tree that both share), and seven hold buffers add 200 ps.
 - The build is repeatable at a fixed thread count. The earlier reading of a thread-count spread
   (+8.5 against +22.3 ps in the tile) came from the history-fence change, which release-2 shows
   at eight threads as well. Builds at other thread counts have not been compared since.
