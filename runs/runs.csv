@@ -21,3 +21,5 @@ top-route-7,b95cd18 (flow),"sign-off ir, power, slack, clocks (dev; released til
 release-2 tile,0071602,make signoff from a clean checkout,8.5,0,12.2,0,0,3932.4
 release-2 top,0071602,make signoff from a clean checkout,5.5,0,10.4,0,0,2241.4
 top-ir-1,0e0b544 (flow),sign-off whole (dev; release-2 tile),5.5,0,10.4,0,0,2241.4
+release-3 tile,48d03eb,make signoff from a clean checkout,8.5,0,12.2,0,0,3932.4
+release-3 top,48d03eb,make signoff from a clean checkout,5.5,0,10.4,0,0,2241.4

@@ -8,15 +8,15 @@ recombiner,core_area_um2,85755.8
 recombiner,die_area_um2,88312.5
 recombiner,excepted_endpoints,828
 recombiner,exceptions,14
-recombiner,hold_slack_ns,0.01037
+recombiner,hold_slack_ns,0.01039
 recombiner,max_delays_ns,1
 recombiner,period_ns,1
 recombiner,power_mw,164.645
-recombiner,setup_slack_ns,0.005487
+recombiner,setup_slack_ns,0.005483
 recombiner,synth_cells,10642
 recombiner,throughput_per_unit_pct,100
 recombiner,timed_endpoints,13502
-recombiner,wire_length_um,187441
+recombiner,wire_length_um,187455
 recombiner_tile,bench_mac_units,16
 recombiner_tile,bench_throughput_pct,100
 recombiner_tile,bench_window_end_ns,3146
