@@ -106,7 +106,10 @@ faults, patches in tests/faults/, and sign-off checks that each one fails its be
        leaving about 805 ps, and a one-cycle 10x12 multiply needs 680 to 800.
      - The multiply ends in a carry-save pair and the accumulate stage does the add.
      - tile-place-3: placed tile at SS with scan, clock gates, 5% OCV and uncertainty,
-       +62.6 ps, met. The routed figure is open.
+       +62.6 ps, met. Routed, in sign-off's timing of release-3 at SS, the five worst
+       endpoints are two coefficient inputs (+8.5 and +39.1 ps), two accumulators into the
+       adder tree (+35.6 and +37.0 ps) and the coefficient clock gate's enable (+36.7 ps), so
+       every multiply path has more than +39 ps.
    * - DR-11
      - medium
      - Four deskew SRAMs abutted R0 put the east pair's pins against the west pair's M1 to
@@ -126,10 +129,11 @@ faults, patches in tests/faults/, and sign-off checks that each one fails its be
      - With too few stacked vias the SRAM macro grid can miss the top's 2.0% drop budget.
      - The specification derives the stack count per macro and the power grid script
        places it.
-     - The IR report of release-2 gives the drop within 10 um of each SRAM. The SRAM pins
-       are within the share (worst 10.22 mV, 1.62% of 0.63 V), but one spine row above two
-       deskew SRAMs reads 12.87 mV, because its rail had no via to the spine straps. Open
-       until a whole run with the grid fix of top-ir-1 (10.80 mV).
+     - The IR report gives the drop within 10 um of each SRAM. In release-2 the SRAM pins
+       were within the share (worst 10.22 mV, 1.62% of 0.63 V), but one spine row above two
+       deskew SRAMs read 12.87 mV, because its rail had no via to the spine straps. With the
+       grid's halo at 1.9 um, release-3 reads at most 10.80 mV (1.71%) within 10 um of any
+       SRAM, and that row 5.49 mV.
    * - R2-1
      - high
      - A second switch while a mark waited reloaded the shadow registers in place. A beat
@@ -182,5 +186,7 @@ faults, patches in tests/faults/, and sign-off checks that each one fails its be
        The refill is answered two cycles after it takes the copy, with zero settings if the
        core has gone into reset meanwhile.
      - ``core_reset``: 16 commits racing the end of a reset, and writes during a reset at
-       both toggle levels, on the shifted window. The metastable case cannot be simulated
-       at RTL and is open until the crossing check runs on the synthesized top.
+       both toggle levels, on the shifted window. The metastable case cannot be simulated.
+       Sign-off's ``crossings`` check, run on release-3's final top netlist (9 of 9 passed),
+       finds ``rst_n`` and ``hresetn`` reaching only synchronizer chains; it does not judge
+       reset-domain crossings, so the case itself stays untested.

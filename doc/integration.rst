@@ -19,8 +19,9 @@ the SRAM clock pins, and the hold of the scan inputs were read afterwards from i
 databases, the timing in one session per corner set up as sign-off sets it. A later full run,
 release-2, built the same outlines and pins with two changes to the flow: repair cells of
 history nets join the history fence, and the leaf buffer at each SRAM clock pin is a BUFx4f,
-where release-1 built a BUFx12. Its figures are in its own record, and the power section gives
-its drops. Positions are in um from the lower-left corner of the level named, as drawn (R0).
+where release-1 built a BUFx12. Release-3 added one more, the SRAM grid's halo of 1.9 um, and
+passed sign-off and every check of the project's own. Their figures are in their own records,
+and the power section gives their drops. Positions are in um from the lower-left corner of the level named, as drawn (R0).
 
 
 Outline and pins
@@ -497,6 +498,11 @@ bumps is outside the block's budget.
      - 12.6 mV
      - ``VDD`` 10.22 mV (1.62%), ``VSS`` 12.87 mV (2.04%), over the share
      - release-2
+   * - Top, as above
+     - 2.0%
+     - 12.6 mV
+     - ``VDD`` 10.22 mV (1.62%), ``VSS`` 10.80 mV (1.71%)
+     - release-3
 
 The drops come from sign-off's static analysis with the workload's power at TT, read by the
 project's IR report. Sign-off solves at 0.70 V and judges the drop against that, so it passed
@@ -510,9 +516,12 @@ at the same place. The whole row at y = 204.66 reads about 12.7 mV, fillers incl
 from each SRAM, and the SRAM grid's halo of 2.0 um, inside which pdngen drops the spine's straps,
 covered the rail's lower edge by 5 nm. The grid's halo is now 1.9 um, which puts the vias on
 that rail. A development top with it and release-2's tile (top-ir-1) read 10.80 mV (1.71%) on
-``VSS``, at a clock tree buffer between the deskew SRAMs, and 5.49 mV in that row. No full run
-has measured it yet. The worst ``VDD`` drop is at a clock tree buffer at
-(46.71, 181.17), beside the deskew SRAMs, whose own ``VDD`` pins drop 10.24 mV.
+``VSS``, at a clock tree buffer between the deskew SRAMs, and 5.49 mV in that row, and
+release-3, the full run with it, reads the same (sign-off's own check: 1.46% on ``VDD`` and
+1.54% on ``VSS`` of 0.70 V). In release-1 the worst ``VDD`` drop was at a clock tree buffer
+at (46.71, 181.17), beside the deskew SRAMs, whose own ``VDD`` pins dropped 10.24 mV. In
+release-2 and release-3 it is at the ``VDD`` pin of the deskew SRAM ``gen_deskew[0]``, at
+(26.32, 139.73), 10.22 mV.
 
 With the workload the block draws 164.9 mW at TT (release-1), of which each tile takes
 13.25 mW and the SRAMs are taken at 30 mW.

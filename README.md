@@ -7,29 +7,24 @@ overlap left by mixing. It is built in the ASAP7 PDK for 1.0 GHz at SS, 0.63 V, 
 instances of one hardened tile (sixteen 10x12 multiply-accumulate units each) around a spine of
 top-level logic with seven SRAMs.
 
-![Top of release-2: eight tiles around the spine with its seven SRAMs](runs/top-route.png)
+![Top of release-3: eight tiles around the spine with its seven SRAMs](runs/top-route.png)
 
 ## Status
 
-The latest full run is release-2 (record in runs/release-2.rst). One `make signoff` from a clean
-checkout built the tile, its views, the top and the hand-off views with commit `0071602`'s flow, and
-`signoff` gives `SIGNOFF PASS` at both levels, `recombiner_tile` and `recombiner`, and `signoff run
---release` passes on both levels with the recorded figures compared. Every check of the project's
-own passed on that run except one, so the design is not signed off in full:
+The design is signed off in full on release-3 (record in runs/release-3.rst). One `make signoff`
+from a clean checkout of commit `48d03eb`, with build/ empty and the thread counts pinned, built the
+tile, its views, the top and the hand-off views, and `signoff` gives `SIGNOFF PASS` at both levels,
+`recombiner_tile` and `recombiner`. `signoff run --release` passes on both levels with the recorded
+figures compared, and every check of the project's own passes on that run: timing table, history
+region, SLVT share, clock, IR, flat timing, scan shift, four-state and floorplan, each with its bad
+case failing as it must. signoff/pending is empty.
 
-- The project's IR report, which judges the drop against the specification's 0.63 V, reads VSS
-  12.9 mV (2.04%, limit 2.0%) in the spine row just above two deskew SRAMs. Sign-off's own IR
-  check passes (1.84% of its 0.70 V). The row's VSS rail had no via to the spine's straps,
-  because the SRAM grid's halo covered its lower edge by 5 nm. The grid's halo is now 0.1 um
-  inside the rows' halo (commit `0e0b544`), which gives that rail its vias. A development top
-  built with it on release-2's tile (top-ir-1) reads VSS 10.8 mV (1.71%), with the same slack.
-  It passes every sign-off check, levels, power, ir and record on a second run once the tile's
-  report was in its build folder. The fix has not yet been through one whole `make signoff`.
-
-The miss stands in signoff/pending with its figures. Release 1.0 (commit `aca1578`, run
-release-1, runs/release-1.rst) also gave `SIGNOFF PASS` at both levels, with the region report
-and the IR report failing. The history-region fix of that record passes on release-2. The
-figures below are from release-2 unless the last column names another run.
+The top's `VSS` drop, open on release-1 and release-2, is closed by the SRAM grid's halo of
+1.9 um (commit `0e0b544`): the row above two deskew SRAMs, whose rail had no via to the spine's
+straps, reads 5.5 mV where it read 12.9 mV, and the worst `VSS` point is 10.8 mV (1.71% of
+0.63 V). Release 1.0 (commit `aca1578`, run release-1) and release-2 also gave `SIGNOFF PASS`
+at both levels, each with one or two of the project's own checks failing. The figures below are
+from release-3 unless the last column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -44,14 +39,14 @@ figures below are from release-2 unless the last column names another run.
 | channels between tiles | 12 um at most | 10.03 to 10.07 um | top-floorplan-1 |
 | SLVT share | 28% of cells per level at most | tile 0.2%, top 1.5% | `make slvt-share` |
 | history region | 30% of the tile at most, operand registers within 25 um | 23.4%, farthest 20.2 um, every history cell inside the fence | `make tile-region` |
-| registers on port paths | within 30 ps of the mean at SS (sign-off) | tile 19.2 ps, top 13.8 ps (`clk`), 14.0 ps (`hclk`) | sign-off `clocks` |
-| clock pin slew | 60 ps at TT | tile 48.0 ps, top 19.0 ps | sign-off `clocks` |
-| tile registers against the spine | each tile within 30 ps of the spine registers' mean | worst tile +17.2 ps at SS, +5.5 ps at FF | `make clock-report` |
+| registers on port paths | within 30 ps of the mean at SS (sign-off) | tile 19.2 ps, top 14.3 ps (`clk`), 13.9 ps (`hclk`) | sign-off `clocks` |
+| clock pin slew | 60 ps at TT | tile 48.0 ps, top 18.8 ps | sign-off `clocks` |
+| tile registers against the spine | each tile within 30 ps of the spine registers' mean | worst tile +17.1 ps at SS, +5.5 ps at FF | `make clock-report` |
 | layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held at both levels | sign-off `routing` |
-| static IR drop | 3% per rail (top 2.0%, tile 1.0%) | tile 3.1 mV (0.50% of 0.63 V); top VDD 10.2 mV (1.62%), VSS 12.9 mV (2.04%, open) | sign-off `ir`, `make ir-report` |
+| static IR drop | 3% per rail (top 2.0%, tile 1.0%) | tile 3.1 mV (0.50% of 0.63 V); top VDD 10.2 mV (1.62%), VSS 10.8 mV (1.71%) | sign-off `ir`, `make ir-report` |
 | power, workload at TT | | tile 13.24 mW, top 164.6 mW (155.7 mW of it in the eight tiles and the SRAMs) | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean, both levels | sign-off `drc`, `lvs` |
-| flat timing | met across the hierarchy, both modes, SS and FF | see runs/release-2.rst | `make flat-timing` |
+| flat timing | met across the hierarchy, both modes, SS and FF | top setup +5.5, hold +10.4 ps (func, SS and FF); see runs/release-3.rst | `make flat-timing` |
 | coverage | 90% lines and branches | 100% lines, 100% branches, both levels | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off `mutants` |
 | planted design-review faults | each caught | 6 of 6 | sign-off `faults` |
@@ -67,9 +62,15 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
   that FF needs on them take setup at SS. On the top's worst path the reference register's clock
   arrives 70 ps after the capturing register's at SS (45 ps of it is derate on the 0.4 ns of
   tree that both share), and seven hold buffers add 200 ps.
-- The build is repeatable at a fixed thread count. The earlier reading of a thread-count spread
-  (+8.5 against +22.3 ps in the tile) came from the history-fence change, which release-2 shows
-  at eight threads as well. Builds at other thread counts have not been compared since.
+- The build is repeatable at a fixed thread count: release-3 rebuilt release-2's tile at eight
+  threads with every recorded figure the same. The earlier reading of a thread-count spread
+  (+8.5 against +22.3 ps in the tile) came from the history-fence change. Builds at other thread
+  counts have not been compared since.
+- The ECO's setup repair on the top runs in a session with the slow and fast corners loaded
+  together, which read the routed release-3 top at +2.9 ps where sign-off's one-corner reading
+  was +0.2 ps, on the same endpoint. The probable cause is the port budgets' reference register,
+  which sign-off's SDC helper picks against every loaded corner at once; it was not confirmed by
+  a run. After the ECO both readings agree (+5.5 ps), but the repair worked toward a figure 2.7 ps off sign-off's.
 - One mutant survivor of the top (control draw, 19 of 20): the even tile's pending-swap flag is
   never set at the top, because the set loader marks only even samples, which are that tile's own
   trigger, so no legal input reaches it. The tile-alone bench, which marks odd samples, catches the
