@@ -82,8 +82,17 @@ free scan enable is not the cause. The launch clock of these paths is a
 reference register that sign-off's SDC helper (``at_mean_arrival``) picks as
 the one nearest the mean arrival at every loaded corner at once, so a
 session with both corners loaded can pick another register than a session
-with the slow corner alone. That is the probable cause of the 2.7 ps; no run
-has printed the two chosen registers to confirm it.
+with the slow corner alone. Two sessions on the routed database, one loaded
+as the ECO loads it and one as sign-off loads it, printed the registers
+chosen for ``clk`` and the path into ``port_samples[11]`` at SS::
+
+   ECO session        u_broadcast/column_coef_data[381]   launch clock 542.8 ps   slack +2.9 ps
+   slow corner alone  u_memory_port/entry[2][13]          launch clock 545.4 ps   slack +0.2 ps
+
+The capture clock is 471.6 ps in both, so the whole difference is the
+reference register's arrival. The ECO's setup repair therefore aims at a
+figure 2.7 ps better than sign-off's on the top's port paths. It is listed
+as a weakness; the flow was not changed after this run.
 
 Project's own checks
 --------------------

@@ -68,9 +68,10 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
   counts have not been compared since.
 - The ECO's setup repair on the top runs in a session with the slow and fast corners loaded
   together, which read the routed release-3 top at +2.9 ps where sign-off's one-corner reading
-  was +0.2 ps, on the same endpoint. The probable cause is the port budgets' reference register,
-  which sign-off's SDC helper picks against every loaded corner at once; it was not confirmed by
-  a run. After the ECO both readings agree (+5.5 ps), but the repair worked toward a figure 2.7 ps off sign-off's.
+  was +0.2 ps, on the same endpoint. The cause is the port budgets' reference register, which
+  sign-off's SDC helper picks against every loaded corner at once: with both corners loaded it
+  picks a register whose clock arrives 2.6 ps earlier at SS (runs/release-3.rst). After the ECO
+  both readings agree (+5.5 ps), but the repair worked toward a figure 2.7 ps off sign-off's.
 - One mutant survivor of the top (control draw, 19 of 20): the even tile's pending-swap flag is
   never set at the top, because the set loader marks only even samples, which are that tile's own
   trigger, so no legal input reaches it. The tile-alone bench, which marks odd samples, catches the
