@@ -7,6 +7,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import make_cases
 import recombiner_model as model
 
 
@@ -38,15 +39,72 @@ class ModelTest(unittest.TestCase):
         outputs = model.run_segment(samples, (0, 0, 0, 0), [(0, model.CoefficientSet(coefs))])
         self.assertEqual(outputs[2][0], 1456)
 
-    def test_round_half_up(self):
-        # One LSB tap: the sum is the sample itself in units of 2^-11,
-        # and an output LSB is 2^-4, so 64 is exactly half of it
+    def test_ties_to_even(self):
+        # One LSB tap: the sum is the sample itself in units of 2^-11, and an
+        # output LSB is 2^-4, so 64 is exactly half of it
         coefs = single_filter(2, 2, [1, 0, 0, 0, 0, 0, 0, 0])
-        inputs = [63, 64, 65, -63, -64, -65, 192, -192]
-        expected = [0, 1, 1, 0, 0, -1, 2, -1]
+        inputs = [64, 192, 320, 448, -64, -192, -320, -448]
+        expected = [0, 2, 2, 4, 0, -2, -2, -4]
         samples = [(0, 0, value, 0) for value in inputs]
         outputs = model.run_segment(samples, (0, 0, 0, 0), [(0, coefs)])
         self.assertEqual([row[2] for row in outputs], expected)
+
+    def test_near_half(self):
+        # One unit of 2^-11 either side of a tie rounds to the nearer output
+        coefs = single_filter(2, 2, [1, 0, 0, 0, 0, 0, 0, 0])
+        inputs = [63, 65, 191, 193, -63, -65, -191, -193, 127, 129, -127, -129]
+        expected = [0, 1, 1, 2, 0, -1, -1, -2, 1, 1, -1, -1]
+        samples = [(0, 0, value, 0) for value in inputs]
+        outputs = model.run_segment(samples, (0, 0, 0, 0), [(0, coefs)])
+        self.assertEqual([row[2] for row in outputs], expected)
+
+    def test_power_of_two_tap(self):
+        # One tap of 0x040 (2^-5) gives y = x / 2, so every odd sample is a tie
+        coefs = single_filter(0, 0, [0x040, 0, 0, 0, 0, 0, 0, 0])
+        inputs = [1, 3, -1, -3, 5, 7, -5, -7, 0, 2, -2, 511, -511, -512, 509]
+        expected = [0, 2, 0, -2, 2, 4, -2, -4, 0, 1, -1, 256, -256, -256, 254]
+        samples = [(value, 0, 0, 0) for value in inputs]
+        outputs = model.run_segment(samples, (0, 0, 0, 0), [(0, coefs)])
+        self.assertEqual([row[0] for row in outputs], expected)
+
+    def test_ties_at_saturation(self):
+        # Totals half-way between two outputs next to each limit, in units of 2^-11
+        cases = [
+            (32766 * 128 + 64, 32766),
+            (32767 * 128 + 64, 32767),
+            (32768 * 128 + 64, 32767),
+            (32765 * 128 + 64, 32766),
+            (-32767 * 128 + 64, -32766),
+            (-32768 * 128 + 64, -32768),
+            (-32769 * 128 + 64, -32768),
+            (-32770 * 128 + 64, -32768),
+        ]
+        for total, expected in cases:
+            self.assertEqual(model.sat16(model.round4(total)), expected, total)
+
+        # Four taps of -1.0 on band 0 and one of 2^-5 on band 1. With x_0 held
+        # at -512 the sum is 2^22 + 64 x_1, and with x_0 at 511 it is
+        # -4,186,112 + 64 x_1.
+        coefs = single_filter(3, 0, [-2048] * 4 + [0] * 4)
+        coefs.taps[3][1][0] = 0x040
+        high = [-3, -1, 1, -5]
+        low = [-127, -125, -129, -131, -123]
+        samples = [(-512, value, 0, 0) for value in [0] * 3 + high]
+        samples += [(511, value, 0, 0) for value in [0] * 3 + low]
+        outputs = [row[3] for row in model.run_segment(samples, (0, 0, 0, 0), [(0, coefs)])]
+        self.assertEqual(outputs[3:7], [32766, 32767, 32767, 32766])
+        self.assertEqual(outputs[10:15], [-32768, -32766, -32768, -32768, -32766])
+
+    def test_tie_vectors(self):
+        # The directed segment of the saturation vectors lands its ties where
+        # its generator says
+        coefs = make_cases.make_sets()[make_cases.TIE_SET]
+        outputs = model.run_segment(make_cases.tie_samples(), (0, 0, 0, 0), [(0, coefs)])
+        self.assertEqual([row[0] for row in outputs[0:8]], [0, 2, 0, -2, 2, 4, -2, -4])
+        self.assertEqual([row[2] for row in outputs[22:29]],
+                         [32766, 32767, 32767, 32766, 32767, 32766, 32767])
+        self.assertEqual([row[2] for row in outputs[35:42]],
+                         [-32768, -32766, -32768, -32768, -32766, -32767, -32764])
 
     def test_saturation(self):
         # 32 products of 2047 * 511 sum to 33,472,544, far above the range

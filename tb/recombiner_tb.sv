@@ -174,6 +174,20 @@ module recombiner_tb;
   integer bands = 4;
   integer taps = 8;
 
+  // Round half to even, then saturate
+  function automatic logic [15:0] output_word(input longint total);
+    longint value;
+    if (total[7:0] == 8'h40)
+      value = total >>> 7;
+    else
+      value = (total + 64) >>> 7;
+    if (value > 32767)
+      value = 32767;
+    if (value < -32768)
+      value = -32768;
+    return value[15:0];
+  endfunction
+
   // Slot -1 stands for zero coefficients
   function automatic logic [63:0] expected_beat(input integer slot, input integer n);
     logic [63:0] beat;
@@ -191,12 +205,7 @@ module recombiner_tb;
           end
         end
       end
-      total = (total + 64) >>> 7;
-      if (total > 32767)
-        total = 32767;
-      if (total < -32768)
-        total = -32768;
-      beat[16 * o +: 16] = total[15:0];
+      beat[16 * o +: 16] = output_word(total);
     end
     return beat;
   endfunction
@@ -1694,7 +1703,26 @@ module recombiner_tb;
     run_scenario(2);
   endtask
 
+  // Sums at and beside half-way points, in units of 2^-11, with the output
+  // that each must give
+  localparam integer TIE_CASES = 15;
+  longint tie_total [0:TIE_CASES-1] = '{64, 192, 320, -64, -192, -320, 65, -65,
+                                        4194112, 4194240, 4194368,
+                                        -4194112, -4194240, -4194368, -4194496};
+  integer tie_output [0:TIE_CASES-1] = '{0, 2, 2, 0, -2, -2, 1, -1,
+                                         32766, 32767, 32767,
+                                         -32766, -32768, -32768, -32768};
+
+  // The first segment of the vectors holds directed ties, around zero and at
+  // both saturation limits
   task automatic run_saturation();
+    logic [15:0] expected;
+    for (integer t = 0; t < TIE_CASES; t = t + 1) begin
+      expected = 16'(tie_output[t]);
+      if (output_word(tie_total[t]) !== expected)
+        fail($sformatf("bench rounds %0d to %h, expected %h", tie_total[t],
+                       output_word(tie_total[t]), expected));
+    end
     $readmemh("tests/cases/saturation.hex", scenario);
     power_up();
     write_set(9, 0);

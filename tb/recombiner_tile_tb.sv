@@ -140,6 +140,7 @@ module recombiner_tile_tb;
   integer expect_due [0:QUEUE_MAX-1];
   logic [15:0] expect_value [0:QUEUE_MAX-1];
   integer expect_index [0:QUEUE_MAX-1];
+  bit expect_tie [0:QUEUE_MAX-1];
   integer expect_head = 0;
   integer expect_tail = 0;
 
@@ -164,7 +165,12 @@ module recombiner_tile_tb;
     for (integer i = 0; i < 4; i = i + 1)
       for (integer k = 0; k < history_fill; k = k + 1)
         total = total + longint'(tap_of(active[i], k)) * longint'(sample_of(history[k], i));
-    total = (total + 64) >>> 7;
+    // Round half to even: the half is not added to a tie whose output
+    // below is even
+    if (total[7:0] == 8'h40)
+      total = total >>> 7;
+    else
+      total = (total + 64) >>> 7;
     if (total > 32767) begin
       total = 32767;
       saturated_high = saturated_high + 1;
@@ -175,6 +181,43 @@ module recombiner_tile_tb;
     end
     return total[15:0];
   endfunction
+
+  // Directed ties, sent as the first segment after power-up. Samples 0 and
+  // 1 still see the zero taps of reset, which also shows that the row word
+  // offered in the release cycle was not taken. From sample TIE_SET_A the
+  // set is a single tap of 2^-5 on band 1, so y = x_1 / 2 and every odd x_1
+  // is a tie. From sample TIE_SET_B four taps of -1.0 on band 0 are added,
+  // and with x_0 held at -512 or 511 the sum is 2^22 + 64 x_1 or
+  // -4,186,112 + 64 x_1, which puts the ties next to both limits. Bands 2
+  // and 3 carry random samples under zero taps.
+  localparam integer TIE_SAMPLES = 44;
+  localparam integer TIE_SET_A = 2;
+  localparam integer TIE_SET_B = 24;
+  localparam integer TIE_STEPS = TIE_SAMPLES + 2;
+  localparam integer TIE_START = POWER_UP_CYCLES + 2;
+  localparam integer TIE_END = TIE_START + 2 + TIE_SAMPLES * SAMPLE_SPACING + OUTPUT_CYCLES;
+
+  integer tie_band0 [0:TIE_SAMPLES-1] = '{
+    300, -300,
+    -512, -512, -512, -512, -512, -512, -512, -512, -512, -512, -512,
+    -512, -512, -512, -512, -512, -512, -512, -512, -512, -512, -512,
+    -512, -512, -512, -512, -512, -512, -512, -512,
+    511, 511, 511, 511, 511, 511, 511, 511, 511, 511, 511, 511};
+  integer tie_band1 [0:TIE_SAMPLES-1] = '{
+    -200, 200,
+    1, 3, -1, -3, 5, 7, -5, -7, 0, 2, -2, 4, -4, 511, -511, -512, 509, -509, 255, -255, 257, -257,
+    -3, -1, 1, -5, -2, -4, 3, -7,
+    0, 0, 0, -127, -125, -129, -131, -123, -126, -121, -133, 1};
+  integer tie_output [0:TIE_SAMPLES-1] = '{
+    0, 0,
+    0, 2, 0, -2, 2, 4, -2, -4, 0, 1, -1, 2, -2, 256, -256, -256, 254, -254, 128, -128, 128, -128,
+    32766, 32767, 32767, 32766, 32767, 32766, 32767, 32764,
+    16400, 32, -16336, -32768, -32766, -32768, -32768, -32766, -32767, -32764, -32768, -32704};
+
+  integer tie_step = 0;
+  integer tie_wait = 0;
+  integer tie_index = -1;
+  integer tie_results = 0;
 
   integer copies = 0;
   integer late_copies = 0;
@@ -230,6 +273,10 @@ module recombiner_tile_tb;
         expect_due[expect_tail % QUEUE_MAX] = cycle + TILE_LATENCY;
         expect_value[expect_tail % QUEUE_MAX] = filter_output();
         expect_index[expect_tail % QUEUE_MAX] = sample_index;
+        expect_tie[expect_tail % QUEUE_MAX] = tie_index >= 0;
+        if (tie_index >= 0 && expect_value[expect_tail % QUEUE_MAX] !== 16'(tie_output[tie_index]))
+          fail($sformatf("bench model gives %h for tie sample %0d, expected %h",
+                         expect_value[expect_tail % QUEUE_MAX], tie_index, 16'(tie_output[tie_index])));
         expect_tail = expect_tail + 1;
       end
     end
@@ -267,6 +314,8 @@ module recombiner_tile_tb;
         fail($sformatf("y[%0d] is %h, expected %h", expect_index[slot], result_data,
                        expect_value[slot]));
       results_checked = results_checked + 1;
+      if (expect_tie[slot])
+        tie_results = tie_results + 1;
       expect_head = expect_head + 1;
       hold_armed = 1'b1;
       held_data = result_data;
@@ -360,6 +409,7 @@ module recombiner_tile_tb;
     logic [95:0] row_data;
 
     valid = 1'b0;
+    tie_index = -1;
     first = chance(50);
     swap = chance(50);
     data = 40'({$urandom, $urandom});
@@ -391,6 +441,33 @@ module recombiner_tile_tb;
         row_mask = 4'b1111 & ~(4'b0001 << stray_row);
         set_style = 0;
         write_now = 1'b1;
+      end
+    end else if (cycle < TIE_END) begin
+      // Directed ties: each set's row word goes in just before the sample
+      // that carries its mark
+      if (cycle < TIE_START || tie_step >= TIE_STEPS) begin
+        valid = 1'b0;
+      end else if (tie_wait > 0) begin
+        tie_wait = tie_wait - 1;
+      end else if (tie_step == TIE_SET_A || tie_step == TIE_SET_B + 1) begin
+        row_valid = 1'b1;
+        row = tie_step == TIE_SET_A ? 1 : 0;
+        row_data = 96'd0;
+        if (tie_step == TIE_SET_A)
+          row_data[11:0] = 12'h040;
+        else
+          row_data[47:0] = {4{12'h800}};
+        tie_step = tie_step + 1;
+      end else begin
+        tie_index = tie_step - (tie_step > TIE_SET_A ? 1 : 0) - (tie_step > TIE_SET_B + 1 ? 1 : 0);
+        valid = 1'b1;
+        first = tie_index == 0;
+        swap = tie_index == 0 || tie_index == TIE_SET_A || tie_index == TIE_SET_B;
+        data = random_samples();
+        data[9:0] = 10'(tie_band0[tie_index]);
+        data[19:10] = 10'(tie_band1[tie_index]);
+        tie_wait = SAMPLE_SPACING - 1;
+        tie_step = tie_step + 1;
       end
     end else if (cycle >= RUN_CYCLES) begin
       valid = 1'b0;
@@ -497,14 +574,16 @@ module recombiner_tile_tb;
     wait (cycle == RUN_CYCLES + 2 * TILE_LATENCY);
     if (expect_head != expect_tail)
       fail($sformatf("%0d results missing at the end of the run", expect_tail - expect_head));
+    if (tie_results != TIE_SAMPLES / 2)
+      fail($sformatf("%0d of %0d directed results checked", tie_results, TIE_SAMPLES / 2));
     if (results_checked < 300)
       fail($sformatf("only %0d results checked", results_checked));
     if (late_copies == 0)
       fail("no mark waited for a later trigger sample");
     if (dropped_marks != 2)
       fail($sformatf("%0d of 2 marks left pending at a reset in mid-run", dropped_marks));
-    $display("%0d results checked, %0d set copies (%0d at a later trigger), %0d and %0d saturated high and low",
-             results_checked, copies, late_copies, saturated_high, saturated_low);
+    $display("%0d results checked (%0d directed), %0d set copies (%0d at a later trigger), %0d and %0d saturated high and low",
+             results_checked, tie_results, copies, late_copies, saturated_high, saturated_low);
     $display("BENCH PASS");
     $finish;
   end
