@@ -32,6 +32,10 @@ def read_check(path):
                 figures["hold_pins"].append((fields[1], float(fields[2])))
             elif kind == "setup_pin":
                 figures["setup_pins"].append((fields[1], float(fields[2])))
+            elif kind == "reference":
+                figures.setdefault("references", {})[fields[1]] = fields[2]
+            elif kind == "worst" and fields[1] in ("setup", "hold"):
+                figures[f"worst_{fields[1]}"] = (fields[2], float(fields[3]))
             else:
                 raise ValueError
         except (IndexError, ValueError):
@@ -49,6 +53,7 @@ def main():
     options = parser.parse_args()
 
     misses = []
+    endpoints = []
     print(f"{'mode':6} {'corner':8} {'setup ps':>9} {'hold ps':>8} {'slew':>5} {'cap':>4}  clock slew ps")
     try:
         for mode in MODES:
@@ -66,6 +71,10 @@ def main():
                         misses.append(f"{mode} {corner}: clock slew {figures['clock_slew']:.1f} ps at {figures['clock_slew_pin']}")
                 print(f"{mode:6} {corner:8} {figures['setup']:9.1f} {figures['hold']:8.1f} "
                       f"{figures['slew_violations']:5d} {figures['capacitance_violations']:4d}  {clock}")
+                for kind in ("setup", "hold"):
+                    if f"worst_{kind}" in figures:
+                        pin, slack = figures[f"worst_{kind}"]
+                        endpoints.append(f"{mode:6} {corner:8} {kind:5} {slack:9.1f}  {pin}")
                 if figures["setup"] < 0:
                     misses.append(f"{mode} {corner}: setup {figures['setup']:.1f} ps")
                 if figures["hold"] < 0:
@@ -78,6 +87,10 @@ def main():
         print(f"TIMING CHECK ERROR: {error}")
         return 1
 
+    if endpoints:
+        print("worst endpoints:")
+        for line in endpoints:
+            print(f"  {line}")
     for miss in misses:
         print(f"miss: {miss}")
     if misses and options.fail:

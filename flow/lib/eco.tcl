@@ -4,13 +4,15 @@
 # the routed tile was extracted. Both are repaired here once more, and only
 # the nets that the repair touches are routed again. The result is written as
 # the filled database of the finishing stage.
-# Environment: ECO_SPEF, ECO_SDC, ECO_CHECKS (optional, a folder of
-# timing_check.tcl results on the routed database), ECO_PLACE_TCL (optional,
-# sourced ahead of legalization), and the flow's variables.
+# Environment: ECO_SPEF, ECO_SDC, ECO_CHECKS (a folder of timing_check.tcl
+# results on the routed database), ECO_PLACE_TCL (optional, sourced ahead of
+# legalization), ECO_READING_ONLY (optional, stops after the reading), and
+# the flow's variables.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
+source $::env(FLOW_ROOT)/flow/lib/eco_route.tcl
 set block [ord::get_db_block]
 
 # Extracted parasitics
@@ -23,51 +25,131 @@ proc read_extracted {} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
-read_extracted
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-read_extracted
-
-utl::info FLW 931 "ECO: figures as routed"
-foreach corner $::env(CORNERS) {
-  puts [format "%s: setup %.1f ps, hold %.1f ps" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-}
-report_check_types -max_slew -max_capacitance -violators
 
 # Sign-off's reading
 # Each file in ECO_CHECKS holds one mode at one corner, timed with that
-# corner alone and the mode's own case analysis, as sign-off times it. The
-# two-corner session here, with scan_en free, has called a port path met
-# that those sessions did not.
+# corner alone and the mode's own case analysis, as sign-off times it, with
+# the reference registers of its port budgets and its worst endpoints.
 set hold_margin 8.0
 set check_figures {}
 set listed_holds [dict create]
-if {[info exists ::env(ECO_CHECKS)] && $::env(ECO_CHECKS) ne ""} {
-  set check_files [lsort [glob -nocomplain -directory $::env(ECO_CHECKS) *.txt]]
-  if {![llength $check_files]} {
-    utl::error FLW 939 "ECO: no timing checks in $::env(ECO_CHECKS)"
-  }
-  foreach path $check_files {
-    set corner [lindex [split [file rootname [file tail $path]] _] end]
-    set file [open $path]
-    foreach line [split [read $file] "\n"] {
-      set fields [split [string trim $line]]
-      switch -- [lindex $fields 0] {
-        setup - hold - slew_violations - capacitance_violations {
-          lappend check_figures [list [file rootname [file tail $path]] {*}$fields]
+set references [dict create]
+set signoff_worst [dict create]
+if {![info exists ::env(ECO_CHECKS)] || $::env(ECO_CHECKS) eq ""} {
+  utl::error FLW 939 "ECO: no ECO_CHECKS folder"
+}
+set check_files [lsort [glob -nocomplain -directory $::env(ECO_CHECKS) *.txt]]
+if {![llength $check_files]} {
+  utl::error FLW 939 "ECO: no timing checks in $::env(ECO_CHECKS)"
+}
+foreach path $check_files {
+  lassign [split [file rootname [file tail $path]] _] mode corner
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    set fields [split [string trim $line]]
+    switch -- [lindex $fields 0] {
+      setup - hold - slew_violations - capacitance_violations {
+        lappend check_figures [list [file rootname [file tail $path]] {*}$fields]
+      }
+      hold_pin {
+        lassign $fields kind pin slack setup_slack
+        dict lappend listed_holds $pin [list $corner $slack $setup_slack]
+      }
+      reference {
+        if {$mode eq "func"} {
+          dict set references $corner [lindex $fields 1] [lindex $fields 2]
         }
-        hold_pin {
-          lassign $fields kind pin slack setup_slack
-          dict lappend listed_holds $pin [list $corner $slack $setup_slack]
+      }
+      worst {
+        if {$mode eq "func"} {
+          dict set signoff_worst $corner [lindex $fields 1] [lrange $fields 2 3]
         }
       }
     }
-    close $file
   }
-  foreach figure $check_figures {
-    puts "sign-off reading: [join $figure { }]"
+  close $file
+}
+foreach figure $check_figures {
+  puts "sign-off reading: [join $figure { }]"
+}
+
+# Constraints as sign-off reads them at one corner
+# at_mean_arrival picks the register nearest the mean clock arrival over all
+# loaded corners, so with both corners loaded it picked another register
+# than sign-off's session of the slow corner alone, and the repair aimed at a
+# setup figure 2.7 ps better than sign-off's on the top's memory-port paths
+# (release-3). Each read here names the register that the check session of
+# the given corner picked. scan_en is held low, as sign-off holds it, unless
+# the repair asks for it free.
+set file [open $::env(ECO_SDC)]
+set pinned_sdc [regsub -all {\[at_mean_arrival (\S+)\]} [read $file] {[eco_reference \1]}]
+close $file
+set flow_scan_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] ? $::env(SCAN_ENABLE_FREE) : 0}]
+
+proc eco_reference {clock} {
+  if {![dict exists $::references $::reference_corner $clock]} {
+    utl::error FLW 951 "ECO: the $::reference_corner check gives no reference register for $clock"
   }
+  set name [dict get $::references $::reference_corner $clock]
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    utl::error FLW 952 "ECO: reference pin $name of $clock not found"
+  }
+  return [list -clock $clock -reference_pin $pins]
+}
+
+proc read_constraints {corner scan_free} {
+  set ::reference_corner $corner
+  if {$scan_free} {
+    set ::env(SCAN_ENABLE_FREE) 1
+    catch {unset_case_analysis [get_ports scan_en]}
+  } else {
+    unset -nocomplain ::env(SCAN_ENABLE_FREE)
+  }
+  set ::clock_tree_built 1
+  uplevel #0 $::pinned_sdc
+  read_extracted
+}
+
+# The ECO's own reading
+# Each loaded corner is read with its own reference registers and scan_en
+# held, and must give sign-off's worst slack, on sign-off's worst endpoint.
+read_extracted
+utl::info FLW 931 "ECO: figures as routed, against sign-off's reading"
+set differences 0
+foreach corner $::env(CORNERS) {
+  read_constraints $corner 0
+  foreach {kind delay} {setup max hold min} {
+    set worst [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
+                         -group_path_count 1 -endpoint_path_count 1] 0]
+    set eco_pin [get_full_name [get_property $worst endpoint]]
+    set eco_slack [format %.1f [get_property $worst slack]]
+    if {![dict exists $signoff_worst $corner $kind]} {
+      utl::error FLW 953 "ECO: the func $corner check gives no worst $kind endpoint"
+    }
+    lassign [dict get $signoff_worst $corner $kind] signoff_pin signoff_slack
+    set endpoint [get_pins -quiet $signoff_pin]
+    if {![llength $endpoint]} {
+      set endpoint [get_ports -quiet $signoff_pin]
+    }
+    set there [lindex [find_timing_paths -path_delay $delay -corner $corner \
+                         -to $endpoint -group_path_count 1] 0]
+    set there_slack [format %.1f [get_property $there slack]]
+    set same [expr {abs($eco_slack - $signoff_slack) < 0.05 && abs($there_slack - $signoff_slack) < 0.05}]
+    puts [format "ECO reading %-5s %-5s %7s ps %s | sign-off %7s ps %s | ECO at sign-off's endpoint %7s ps%s" \
+            $corner $kind $eco_slack $eco_pin $signoff_slack $signoff_pin $there_slack [expr {$same ? "" : "  DIFFERS"}]]
+    if {!$same} {
+      incr differences
+    }
+  }
+}
+report_check_types -max_slew -max_capacitance -violators
+if {$differences} {
+  utl::error FLW 950 "ECO: $differences readings differ from sign-off's"
+}
+if {[info exists ::env(ECO_READING_ONLY)] && $::env(ECO_READING_ONLY)} {
+  utl::info FLW 954 "ECO: readings agree, stopping before repair as asked"
+  exit
 }
 
 # Nothing to repair
@@ -75,22 +157,11 @@ if {[info exists ::env(ECO_CHECKS)] && $::env(ECO_CHECKS) ne ""} {
 # not have, so the routed database passes through untouched when slew and
 # capacitance are within their limits and hold keeps the ECO's margin.
 set repair 0
-if {[llength $check_figures]} {
-  foreach figure $check_figures {
-    lassign $figure check kind value
-    if {($kind eq "setup" && $value < 0) || ($kind eq "hold" && $value < $hold_margin)
-        || ([string match *_violations $kind] && $value > 0)} {
-      set repair 1
-    }
-  }
-} else {
-  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+foreach figure $check_figures {
+  lassign $figure check kind value
+  if {($kind eq "setup" && $value < 0) || ($kind eq "hold" && $value < $hold_margin)
+      || ([string match *_violations $kind] && $value > 0)} {
     set repair 1
-  }
-  foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -min -corner $corner] < $hold_margin || [sta::worst_slack -max -corner $corner] < 0} {
-      set repair 1
-    }
   }
 }
 if {!$repair} {
@@ -100,37 +171,17 @@ if {!$repair} {
   exit
 }
 
-# Cells and connections as routed
-# They are kept by name. Object handles of the fillers that are removed next
-# are reused for new cells, and on the first routed top that hid every new
-# hold buffer from the comparison below.
-proc cell_state {inst} {
-  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set before [$inst getName] [cell_state $inst]
-  }
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
 # Repairs
-remove_fillers
+# Setup is repaired on the slow corner's reference registers and hold on the
+# fast corner's, with scan_en as the flow leaves it.
+eco::snapshot
+eco::remove_fill
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+read_constraints slow $flow_scan_free
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -verbose
+read_constraints fast $flow_scan_free
 repair_timing -hold -hold_margin [expr {$hold_margin + 2}] -setup_margin 0 -verbose
 
 # Hold endpoints from sign-off's reading
@@ -200,115 +251,17 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Legalization of new and resized cells only
 # The level's own placement hook goes first, since it may move cells that
-# the repair left alone. The cells that are still as routed are locked, so
-# that the legalizer makes room around them and their wires stay.
+# the repair left alone.
 if {[info exists ::env(ECO_PLACE_TCL)] && $::env(ECO_PLACE_TCL) ne ""} {
   source $::env(ECO_PLACE_TCL)
 }
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco::legalize
 
-# Nets to route again
-# A net loses its wires when its pins changed or one of its cells is new,
-# resized or moved. The resizer has already removed those of the nets that
-# it changed while global routing was incremental.
-set dirty [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] eq "SIGNAL" &&
-      (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-    dict set dirty $net 1
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isFiller] ||
-      ([dict exists $before $name] && [dict get $before $name] eq [cell_state $inst])} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set dirty $net 1
-    }
-  }
-}
-set changed 0
-foreach net [dict keys $dirty] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
-utl::info FLW 930 "ECO: wires of $changed nets removed"
+# Routing of the touched nets
+eco::unroute_changed
 global_route -end_incremental
-
-# Non-default rules
-# The tree's root nets carry a double-spacing rule. Routing again around
-# them, the router held their existing wires to that rule against the M1 and
-# M2 rails and stopped at 240 such markers on the tile (tile-eco-1), where the
-# first route had none. The rule is dropped for the ECO's route, so the wires
-# are held to the LEF's spacing, as sign-off holds them.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-utl::info FLW 935 "ECO: non-default rule dropped from $ndr_nets nets"
-
-# Router settings as in the flow's own detailed route
-set router_args {}
-append_env_var router_args dbProcessNode -db_process_node 1
-append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var router_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch. That net loses its wires too, and the
-# router runs again, at most four times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$router_args -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-    error $message
-  }
-  set inst [$block findInst [file dirname $pin]]
-  if {$inst eq "NULL"} {
-    error "ECO: no instance for the pin $pin"
-  }
-  set net [[$inst findITerm [file tail $pin]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::info FLW 932 "ECO: wires of [$net getName] removed after DRT-1231 on $pin"
-}
-set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if {$markers} {
-  utl::error FLW 933 "ECO: $markers routing violations remain (5_eco_drc.rpt)"
-}
-filler_placement $::env(FILL_CELLS)
+eco::route $::env(REPORTS_DIR)/5_eco_drc.rpt
+eco::restore_fill $::env(FILL_CELLS)
 check_placement
 global_connect
 

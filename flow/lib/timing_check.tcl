@@ -26,6 +26,23 @@ proc ps {seconds} {
 }
 
 set out [open $::env(CHECK_OUT) w]
+
+# Reference registers of the port budgets and the worst endpoints
+# An ECO session with several corners loaded pins the same registers, so
+# that its repair and its reading follow this corner's.
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock_name [lindex [split $key ,] 0]
+    puts $out "reference $clock_name [string range $key [string length $clock_name]+1 end]"
+  }
+}
+foreach {kind delay} {setup max hold min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$worst ne ""} {
+    puts $out "worst $kind [get_full_name [get_property $worst endpoint]] [format %.1f [get_property $worst slack]]"
+  }
+}
+
 puts $out "setup [ps [sta::worst_slack_cmd max]]"
 puts $out "hold [ps [sta::worst_slack_cmd min]]"
 puts $out "slew_violations [sta::max_slew_violation_count]"

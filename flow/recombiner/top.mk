@@ -62,7 +62,7 @@ $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL),$(TOP_SETTINGS))
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL) flow/lib/extract.tcl flow/lib/eco.tcl \
+	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl \
 	  flow/lib/timing_check.tcl $(TOP_TILE_LIB_TYPICAL),$(TOP_SETTINGS))
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/6_1_fill.odb FORCE
 	$(call stamp,$@,$< $(TOP_CONFIG) $(TOP_SDC) $(TOP_TCL) $(TOP_TILE_GDS),$(TOP_SETTINGS))
@@ -78,9 +78,26 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-cts
+
+# Routed top
+# Release 1.1 keeps the routed top of release 1.0 (flow/lib/release.mk) and
+# signs it off again with the new tile's views: the repair stage below times
+# it with them and the finishing stage merges the new tile's GDS.
+# TOP_LAYOUT=new routes the top from its own floorplan instead.
+TOP_LAYOUT ?= release
+ifeq ($(TOP_LAYOUT),release)
+$(TOP_STAMPS)/release: FORCE
+	@test -f $(BASE_TOP_RESULTS)/6_final.odb || { echo "no release top: make base-top first"; exit 1; }
+	$(call stamp,$@,$(BASE_TOP_RESULTS)/6_final.odb $(BASE_TOP_RESULTS)/6_final.sdc,$(TOP_SETTINGS))
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/release
+	@mkdir -p $(TOP_RESULTS)
+	cp $(BASE_TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(BASE_TOP_RESULTS)/6_final.odb $@
+else
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_1_grt
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 # Timing as sign-off reads it
 # Each mode at each corner in a session of its own (flow/lib/timing_check.tcl),
@@ -126,12 +143,21 @@ TOP_REPORT_SPEF = $(if $(filter %/6_final.odb,$(TOP_REPORT_ODB)),$(abspath $(TOP
 TOP_MODES := func shift
 
 # Timing of the final top as sign-off reads it, as a table; fails on a miss
-.PHONY: top-timing
+# top-timing-release gives the same table for the released top with the
+# released tile's views.
+TOP_TIMING_RESULTS ?= $(TOP_RESULTS)
+TOP_TIMING_OUT ?= $(TOP_REPORTS)/timing
+
+.PHONY: top-timing top-timing-release
 top-timing:
-	@test -f $(TOP_RESULTS)/6_final.spef || { echo "no $(TOP_RESULTS)/6_final.spef"; exit 1; }
-	@odb=$(abspath $(TOP_RESULTS)/6_final.odb); spef=$(abspath $(TOP_RESULTS)/6_final.spef); \
-	  out=$(abspath $(TOP_REPORTS))/timing; rm -rf $$out; mkdir -p $$out; $(TOP_CHECK_TIMING)
-	python3 scripts/timing_summary.py --fail $(TOP_REPORTS)/timing
+	@test -f $(TOP_TIMING_RESULTS)/6_final.spef || { echo "no $(TOP_TIMING_RESULTS)/6_final.spef"; exit 1; }
+	@odb=$(abspath $(TOP_TIMING_RESULTS)/6_final.odb); spef=$(abspath $(TOP_TIMING_RESULTS)/6_final.spef); \
+	  out=$(abspath $(TOP_TIMING_OUT)); rm -rf $$out; mkdir -p $$out; $(TOP_CHECK_TIMING)
+	python3 scripts/timing_summary.py --fail $(TOP_TIMING_OUT)
+
+top-timing-release:
+	$(MAKE) --no-print-directory top-timing TOP_TIMING_RESULTS=$(BASE_TOP_RESULTS) TOP_TIMING_OUT=$(TOP_REPORTS)/timing_release \
+	  $(foreach view,LEF LIB_SLOW LIB_FAST LIB_TYPICAL GDS,TOP_TILE_$(view)=$(BASE_TILE_RESULTS)/$(notdir $(TOP_TILE_$(view))))
 
 .PHONY: top-report
 top-report:
@@ -149,13 +175,23 @@ TOP_CHECK = openroad -python -exit scripts/check_floorplan.py
 TOP_CHECK_LEVELS ?= tile top
 TOP_BAD_CASE := tests/cases/tile_pin_on_north_edge.def
 
+# In release 1.1 the tile is judged on its final database, which holds the
+# ECO's cells, against the released floorplan, and the top, which the
+# release keeps, on its released placement.
+ifeq ($(TILE_LAYOUT),eco)
+TOP_CHECK_TILE = --database $(TILE_RESULTS)/6_final.odb --floorplan $(BASE_TILE_RESULTS)/2_1_floorplan.odb
+else
+TOP_CHECK_TILE = --results $(TILE_RESULTS)
+endif
+TOP_CHECK_TOP_RESULTS = $(if $(filter release,$(TOP_LAYOUT)),$(BASE_TOP_RESULTS),$(TOP_RESULTS))
+
 .PHONY: top-floorplan-check top-floorplan-check-bad
 top-floorplan-check:
 	@status=0; \
 	for level in $(TOP_CHECK_LEVELS); do \
 	  case $$level in \
-	    tile) $(TOP_CHECK) --level tile --results $(TILE_RESULTS) --config $(TILE_CONFIG) || status=1 ;; \
-	    top) $(TOP_CHECK) --level top --results $(TOP_RESULTS) --config $(TOP_CONFIG) || status=1 ;; \
+	    tile) $(TOP_CHECK) --level tile $(TOP_CHECK_TILE) --config $(TILE_CONFIG) || status=1 ;; \
+	    top) $(TOP_CHECK) --level top --results $(TOP_CHECK_TOP_RESULTS) --config $(TOP_CONFIG) || status=1 ;; \
 	  esac; \
 	done; \
 	exit $$status

@@ -13,7 +13,7 @@ set row_height [[$row getSite] getHeight]
 
 set joined 0
 foreach inst [$block getInsts] {
-  if {[dict exists $::before [$inst getName]] || [$inst getGroup] ne "NULL"} {
+  if {[dict exists $::eco::before [$inst getName]] || [$inst getGroup] ne "NULL"} {
     continue
   }
   set inside [expr {[string first $prefix [$inst getName]] == 0}]

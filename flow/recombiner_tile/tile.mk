@@ -20,7 +20,7 @@ TILE_CTS_FILES          := $(TILE_COMMON) \
   $(addprefix flow/recombiner_tile/,cts.mk cts.tcl clock_balance.tcl detail_place.tcl)
 TILE_ROUTE_FILES        := $(TILE_COMMON) flow/recombiner_tile/route.mk flow/recombiner_tile/global_route.tcl \
   flow/recombiner_tile/detail_place.tcl
-TILE_ECO_FILES          := $(TILE_ROUTE_FILES) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/timing_check.tcl \
+TILE_ECO_FILES          := $(TILE_ROUTE_FILES) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/timing_check.tcl \
   flow/recombiner_tile/eco_place.tcl
 
 # Hand-off paths, also read by the top level
@@ -85,8 +85,31 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-cts
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global_route
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_1_grt
+
+# Routed tile
+# Release 1.1 starts from the routed tile of release 1.0 (flow/lib/release.mk)
+# and adds the round stage's change by a functional ECO. TILE_LAYOUT=new
+# routes the current RTL from its own floorplan instead.
+TILE_LAYOUT ?= eco
+TILE_ROUND_ECO_FILES := $(TILE_COMMON) scripts/eco_cone.py flow/lib/eco_route.tcl flow/recombiner_tile/round_eco.tcl
+TILE_ECO_CONE := $(TILE_RESULTS)/round_eco_cone.tcl
+
+ifeq ($(TILE_LAYOUT),eco)
+$(TILE_STAMPS)/round_eco: $(TILE_RESULTS)/1_synth.odb FORCE
+	@test -f $(BASE_TILE_RESULTS)/6_final.odb || { echo "no release tile: make base-tile first"; exit 1; }
+	$(call stamp,$@,$(BASE_TILE_RESULTS)/6_final.odb $(BASE_TILE_RESULTS)/6_final.sdc $(TILE_SYNTH_V) \
+	  $(TILE_ROUND_ECO_FILES),$(TILE_SETTINGS))
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/round_eco
+	cp $(BASE_TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/5_0_release.odb
+	cp $(BASE_TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/5_0_release.sdc
+	python3 scripts/eco_cone.py --netlist $(TILE_SYNTH_V) --module recombiner_tile_adder_tree \
+	  --instance u_adder_tree --register '\total_sticky$$_DFF_P_' --prefix eco_round --out $(TILE_ECO_CONE)
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(abspath flow/recombiner_tile/round_eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_0_round_eco ECO_CONE_TCL=$(abspath $(TILE_ECO_CONE))
+else
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 # Timing as sign-off reads it
 # Each mode at each corner in a session of its own (flow/lib/timing_check.tcl),
@@ -144,12 +167,20 @@ tile-report:
 	done
 
 # Timing of the final tile as sign-off reads it, as a table; fails on a miss
-.PHONY: tile-timing
+# tile-timing-release gives the same table for the released tile, which the
+# ECO started from.
+TILE_TIMING_RESULTS ?= $(TILE_RESULTS)
+TILE_TIMING_OUT ?= $(TILE_REPORTS)/timing
+
+.PHONY: tile-timing tile-timing-release
 tile-timing:
-	@test -f $(TILE_RESULTS)/6_final.spef || { echo "no $(TILE_RESULTS)/6_final.spef"; exit 1; }
-	@odb=$(abspath $(TILE_RESULTS)/6_final.odb); spef=$(abspath $(TILE_RESULTS)/6_final.spef); \
-	  out=$(abspath $(TILE_REPORTS))/timing; rm -rf $$out; mkdir -p $$out; $(TILE_CHECK_TIMING)
-	python3 scripts/timing_summary.py --fail $(TILE_REPORTS)/timing
+	@test -f $(TILE_TIMING_RESULTS)/6_final.spef || { echo "no $(TILE_TIMING_RESULTS)/6_final.spef"; exit 1; }
+	@odb=$(abspath $(TILE_TIMING_RESULTS)/6_final.odb); spef=$(abspath $(TILE_TIMING_RESULTS)/6_final.spef); \
+	  out=$(abspath $(TILE_TIMING_OUT)); rm -rf $$out; mkdir -p $$out; $(TILE_CHECK_TIMING)
+	python3 scripts/timing_summary.py --fail $(TILE_TIMING_OUT)
+
+tile-timing-release:
+	$(MAKE) --no-print-directory tile-timing TILE_TIMING_RESULTS=$(BASE_TILE_RESULTS) TILE_TIMING_OUT=$(TILE_REPORTS)/timing_release
 
 tile-region:
 	@mkdir -p $(OWN_REPORTS)
@@ -196,3 +227,22 @@ tile-views:
 	  VIEW_LIB=$(abspath $(TILE_LIB_FAST))
 	$(TILE_VIEW) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' VIEW_LIB=$(abspath $(TILE_LIB_TYPICAL))
+
+# Passes only when the ECO stops on a sign-off reading whose worst setup
+# slack at the slow corner is 1 ps off what its own session reads
+ECO_BAD := $(TILE_DIR)/eco_reading_bad
+
+.PHONY: eco-reading-bad
+eco-reading-bad:
+	@test -f $(TILE_RESULTS)/eco_checks/func_slow.txt || { echo "no $(TILE_RESULTS)/eco_checks: make tile-eco first"; exit 1; }
+	@rm -rf $(ECO_BAD); mkdir -p $(ECO_BAD)/checks
+	@cp $(TILE_RESULTS)/eco_checks/*.txt $(ECO_BAD)/checks/
+	@awk '$$1 == "worst" && $$2 == "setup" { $$4 = sprintf("%.1f", $$4 + 1.0) } { print }' \
+	  $(TILE_RESULTS)/eco_checks/func_slow.txt > $(ECO_BAD)/checks/func_slow.txt
+	@if $(TILE_ORFS) run RUN_SCRIPT=$(FLOW_LIB)/eco.tcl RUN_LOG_NAME_STEM=eco_reading_bad ECO_READING_ONLY=1 \
+	    ECO_SPEF=$(abspath $(TILE_RESULTS)/5_route.spef) ECO_SDC=$(abspath $(TILE_SDC)) \
+	    ECO_CHECKS=$(abspath $(ECO_BAD))/checks > $(ECO_BAD)/eco.log 2>&1; then \
+	  echo "the ECO's reading passed a sign-off reading 1 ps off"; exit 1; \
+	fi
+	@grep "DIFFERS" $(ECO_BAD)/eco.log
+	@grep -q "FLW-0950" $(ECO_BAD)/eco.log && echo "the ECO's reading stopped on the doctored sign-off reading"
