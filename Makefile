@@ -116,9 +116,12 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 scripts/layou
 
 .PHONY: pictures
 pictures:
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/top-place.png PICTURE_RESOLUTION=0.35 $(PICTURE)
+	PICTURE_ODB=$(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(BASE_TOP_RESULTS)/3_place.odb) \
+	  PICTURE_PNG=runs/top-place.png PICTURE_RESOLUTION=0.35 $(PICTURE)
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=runs/top-route.png PICTURE_RESOLUTION=0.4 $(PICTURE)
 	PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_PNG=runs/tile-route.png PICTURE_RESOLUTION=0.15 $(PICTURE)
+	PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_PNG=runs/tile-round-eco.png PICTURE_RESOLUTION=0.03 \
+	  PICTURE_AREA='38 54 59.6 81' PICTURE_SELECT='eco_round* u_adder_tree/total_sticky*' $(PICTURE)
 
 # Documents, with any docutils warning taken as an error
 DOCS := $(wildcard doc/*.rst)
