@@ -64,12 +64,13 @@ ci-flow:
 # runs/signoff.csv, to be committed with it; later runs, CI's and the
 # release's among them, are held to them.
 TILE_SIGNOFF_JOBS ?= 6
-TOP_SIGNOFF_JOBS ?= 8
+TOP_SIGNOFF_JOBS ?= 10
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS := build/signoff-logs
-OWN_CHECKS := timing-check tile-region slvt-share clock-report ir-report flat-timing scan-shift fourstate top-floorplan-check
+OWN_CHECKS := timing-check tile-region slvt-share clock-report ir-report flat-timing scan-shift fourstate top-floorplan-check \
+  top-release-kept
 OWN_BAD_CASES := timing-check-bad tile-region-bad slvt-share-bad clock-report-bad ir-report-bad flat-timing-bad top-floorplan-check-bad \
-  scan-shift-negative fourstate-negative views-check-bad eco-reading-bad
+  scan-shift-negative fourstate-negative views-check-bad eco-reading-bad top-release-kept-bad
 
 .PHONY: signoff signoff-tile-branch
 signoff:

@@ -11,7 +11,7 @@ gds = "build/top/results/6_final.gds"
 # Release 1.1: the routed top of release 1.0, rebuilt from its commit
 # (flow/lib/release.mk), signed off again with the ECO'd tile's views and GDS
 [frozen]
-start = "build/base/build/top/results/6_final.odb"
+start = "build/base/build/top/results/6_final.def"
 keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the top's own layout is not rebuilt; only the tile's views and GDS are new"
 

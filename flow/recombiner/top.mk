@@ -207,3 +207,31 @@ top-floorplan-check-bad:
 
 TOP_HELP = top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-report \
   top-floorplan-check top-floorplan-check-bad top-clean
+
+# Released top kept as built
+# Release 1.1 keeps the released top's database, which sign-off's frozen
+# check refuses as its start when the final database equals it, so that
+# check starts from the released DEF, which gives it no core area. The final
+# database must equal the released one byte for byte. The bad case passes
+# only when the check fails on the released top before its ECO stage.
+KEPT_START ?= $(BASE_TOP_RESULTS)/6_final.odb
+KEPT_FINAL ?= $(TOP_RESULTS)/6_final.odb
+
+.PHONY: top-release-kept top-release-kept-bad
+top-release-kept:
+	@for file in $(KEPT_START) $(KEPT_FINAL); do \
+	  test -f $$file || { echo "KEPT FAIL: no $$file"; exit 1; }; \
+	done
+	@if cmp -s $(KEPT_START) $(KEPT_FINAL); then \
+	  echo "KEPT PASS: $(KEPT_FINAL) equals the released $(KEPT_START)"; \
+	else \
+	  echo "KEPT FAIL: $(KEPT_FINAL) differs from the released $(KEPT_START)"; exit 1; \
+	fi
+
+top-release-kept-bad:
+	@mkdir -p $(TOP_DIR)
+	@if $(MAKE) --no-print-directory top-release-kept KEPT_START=$(BASE_TOP_RESULTS)/5_route.odb \
+	    > $(TOP_DIR)/kept_bad_case.log 2>&1; then \
+	  echo "kept check passed the released top before its ECO stage"; exit 1; \
+	fi
+	@grep "^KEPT FAIL: .* differs from the released .*5_route.odb" $(TOP_DIR)/kept_bad_case.log
