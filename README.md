@@ -12,9 +12,10 @@ top-level logic with seven SRAMs.
 ## Status
 
 Release 1.1 changes the tile's output rounding from round half up to round half to even, as a
-functional ECO on the released layout (Integration Notes, Release notes). It is built and
-passes sign-off at both levels in its development run, round-eco-1 (runs/round-eco-1.rst), but
-it is not yet signed off as a release, because its release run has not been made: one
+functional ECO on the released layout (Integration Notes, Release notes). Its development run,
+round-eco-1 (runs/round-eco-1.rst), gives `SIGNOFF PASS` on the tile, and the top passes every
+check but one, which is open on a fault of the command. Release 1.1 is not signed off: besides
+that open item, its release run has not been made, that is one
 `make signoff` from a clean checkout that rebuilds release 1.0 from `48d03eb`, applies the change
 and gives `SIGNOFF PASS` at both levels, then `signoff run --release` on both levels and the
 `--record` rows from that run. Until then the README's table gives release-3's figures and
@@ -123,7 +124,7 @@ and rebuilds release 1.0's layouts with them, so its checkout needs the reposito
 | 1.0 | `aca1578` | release-1 | first signed-off build |
 | 1.0, rebuilt | `0071602` | release-2 | repair cells of history nets in the fence, BUFx4f at the SRAM clock pins |
 | 1.0, rebuilt | `48d03eb` | release-3 | SRAM grid halo of 1.9 um; signed off in full, every own check passing |
-| 1.1 | this branch | round-eco-1 (development) | round half to even, as an ECO on release-3's layouts; its release run is still to be made |
+| 1.1 | main, flow from `2a6f4ad` | round-eco-1 (development) | round half to even, as an ECO on release-3's layouts; its release run is still to be made |
 
 An earlier release builds with `git worktree add ../recombiner-1.0 aca1578`, then `make signoff`
 in that folder with its own empty build/.
@@ -169,13 +170,14 @@ the new tile's GDS, writes the hand-off views, runs `signoff` whole on both leve
 bad case: the timing of each mode at each corner as sign-off reads it, the history-region report
 (build/reports/tile_region.rpt), SLVT share, clock arrival per level and per tile, IR drop per rail
 and beside each SRAM, flat timing across the hierarchy, the scan shift simulation, the four-state
-check and the ECO's reading. Independent steps run side by side: the released top's rebuild (8
-threads) beside the tile's ECO (6 threads) and the tile's sign-off (`-j 6`), and the own checks
-beside the top's sign-off (`-j 10`). The make goes on past a failed step, so one pass lists every
-miss, and prints its duration and the machine's core count at the end. Its critical path is the
-released tile (97 minutes in round-eco-1, 63 of them in detailed routing), the released top (125
-minutes in round-eco-1, beside the tile's branch), the top's ECO and finishing stages (11 minutes)
-and the top's sign-off, about four hours on 15 cores, before the `--release` runs.
+check, the ECO's reading and the released top kept byte for byte. Independent steps run side by
+side: the released top's rebuild (8 threads) beside the tile's ECO (6 threads) and the tile's
+sign-off (`-j 6`), and the own checks beside the top's sign-off (`-j 10`). The make goes on past a
+failed step, so one pass lists every miss, and prints its duration and the machine's core count at
+the end. Its critical path is the released tile (97 minutes in round-eco-1, 63 of them in detailed
+routing), the released top (125 minutes in round-eco-1, beside the tile's branch), the top's ECO and
+finishing stages (11 minutes) and the top's sign-off, about four hours on 15 cores, before the
+`--release` runs.
 
 `make views` writes the hand-off views of both levels from their final databases into build/views/:
 GDS, LEF, Liberty at SS, TT and FF (each written with that corner alone), netlist, SPEF and a
