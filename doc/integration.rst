@@ -340,9 +340,10 @@ The port works on credits. The block relies on the following and does not check 
      - The controller holds at most 16 credits for this port and sends one beat at
        ``mem_valid`` for each, at most one a cycle. It never sends a beat without a credit.
    * - Read latency
-     - For full rate each beat arrives at most 12 cycles after the ``mem_credit`` pulse that
-       asked for it. A latency of L cycles gives 16 / (L + 4) of full rate, for example 80% at
-       L = 16.
+     - The read latency L counts from the cycle in which ``mem_credit`` is high to the cycle
+       in which the beat is at ``mem_valid`` (a beat in the next cycle is L = 1). For full
+       rate L is at most 12. The port itself keeps full rate up to L = 13 and gives
+       16 / (L + 3) of full rate above that, for example 84% at L = 16.
    * - Reset
      - The controller resets its credit count for this port to zero on the same ``rst_n`` and
        leaves reset at most 8 cycles after the port. ``rst_n`` stays low for at least 16
@@ -378,9 +379,9 @@ Resets
 
 ``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously. Each is
 released through a synchronizer inside the block, and either may be asserted alone. The
-clock of each domain must run while its reset is low. During scan shift both resets are
-held high. The six flip-flops of the three reset synchronizers keep their asynchronous
-clear and stay off the scan chains.
+clock of each domain must run while its reset is low. ``hresetn`` has no minimum length.
+During scan shift both resets are held high. The six flip-flops of the three reset
+synchronizers keep their asynchronous clear and stay off the scan chains.
 
 .. list-table:: A reset of one domain alone, as the chip sees it
    :header-rows: 1

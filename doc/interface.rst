@@ -4,9 +4,9 @@ Recombiner interface
 
 The recombiner reads acquisition memory on its west edge, delivers output beats to the band
 upconverter on its east edge and is configured over an AHB-Lite slave on its south edge.
-Both data streams run on ``clk`` at 1.0 GHz and the slave runs on ``hclk`` at 250 MHz,
-asynchronous to ``clk``. This document states what is seen at the ports and registers of the
-top level and of the tile.
+Both data streams run on ``clk`` at 1.0 GHz and the slave runs on ``hclk`` at up to
+250 MHz, asynchronous to ``clk``. This document states what is seen at the ports and
+registers of the top level and of the tile.
 
 
 Top-level ports
@@ -88,7 +88,7 @@ is of the period of the clock in that mode.
      -
      - south
      -
-     - AHB-Lite clock, 250 MHz (100 MHz in shift)
+     - AHB-Lite clock, up to 250 MHz, asynchronous to ``clk`` (100 MHz in shift)
    * - ``hresetn``
      - in
      - 1
@@ -224,8 +224,10 @@ cycles after the synchronized release of the reset, which is 34 cycles after ``r
 rises at the pin (the reset passes a two-flip-flop synchronizer). The other 15 follow one
 a cycle.
 
-At full rate the port needs a beat back at most 12 cycles after the credit pulse that asked
-for it. A slower controller lowers the rate but loses nothing.
+The read latency L is counted from the cycle in which ``mem_credit`` is high to the cycle in
+which the beat it asked for is at ``mem_valid``, so a beat in the next cycle has L = 1. The
+port keeps full rate up to L = 13 and gives 16 / (L + 3) of full rate above that, for example
+84% at L = 16. A slower controller lowers the rate but loses nothing.
 
 
 Upconverter stream
@@ -489,7 +491,8 @@ Resets
 
 If the core is in reset when the slave refills, the registers take their reset values. If
 ``hresetn`` is low when the core fetches its settings, the fetch waits for the refill, so
-both sides start from zero settings.
+both sides start from zero settings. If ``hresetn`` falls while the fetch runs, the core takes
+the fetched word whole or, after the refill, zero settings. Which one is free.
 
 
 Where requests meet
@@ -551,8 +554,9 @@ Where requests meet
      - A read answers as usual. A write can still find the core in reset, because the reset
        and the request cross separate synchronizers. It then answers ERROR with no effect,
        otherwise OKAY with effect. A settings write that reaches the core before its
-       settings fetch is done waits for the fetch and is applied after it, so the write
-       wins. A beat at ``mem_valid`` is discarded.
+       settings fetch is done is applied with the fetch or after it, so the write wins.
+       With ENABLE set, whether the segment that the fetch starts uses a delay written this
+       way is free. A beat at ``mem_valid`` is discarded.
    * - Access in the first ``hclk`` cycle after ``hresetn`` rises
      - The transfer is taken, although the slave's internal reset is still held by its
        synchronizer for two more edges. It is held with ``hreadyout`` low until the refill
@@ -719,11 +723,12 @@ Integration rules
 The block relies on the following and does not check them.
 
 1. ``clk`` runs while ``rst_n`` is low, and ``hclk`` runs while ``hresetn`` is low.
-2. ``rst_n`` stays low for at least 16 ``clk`` cycles.
+2. ``rst_n`` stays low for at least 16 ``clk`` cycles. ``hresetn`` has no minimum length.
 3. The memory controller resets its credit count for this port to zero on the same
    ``rst_n``, and it leaves reset within 8 cycles of the port.
-4. The controller answers each credit with a beat at ``mem_valid`` at most 12 cycles after
-   the pulse at ``mem_credit``, for full rate.
+4. For full rate, the controller answers each credit with a beat at ``mem_valid`` at a read
+   latency L of at most 12 cycles, one cycle inside the port's own limit (see Memory read
+   port).
 5. The controller never sends a beat without a credit.
 6. A segment starts only after every beat of the previous segment has been issued or
    discarded, so that the controller holds all 16 credits again, and after
@@ -731,6 +736,10 @@ The block relies on the following and does not check them.
 7. The upconverter accepts that ``up_valid`` can fall without a transfer when ``rst_n`` is
    asserted.
 8. ``scan_en`` is low in ``func``.
+
+``hclk`` may stop while ``hresetn`` is high. Both streams run on with the settings in effect,
+and after a core reset the settings fetch, and with it sample 0, waits until ``hclk`` runs
+again.
 
 Rule 2 gives the reset time to pass the synchronizer and the pipelined reset tree to all
 tiles, and lets the controller see it. A read made before the controller entered reset

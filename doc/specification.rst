@@ -464,10 +464,10 @@ of it that brings it nearest. Inside the tile, each gated branch is delayed at i
 its mean arrival meets that of the latest branch, which holds the tile's registers between
 15.6 ps before and 20.8 ps after their mean at SS (release-1).
 
-``hclk`` runs at 250 MHz, asynchronous to ``clk``, and has a small tree of its own in the AHB-Lite
-slave. Each crossing between the two is a request and acknowledge handshake on toggles,
-through two-flip-flop synchronizers (``recombiner_sync``), with the data held stable while
-the request is in flight.
+``hclk`` runs at up to 250 MHz, asynchronous to ``clk``, and has a small tree of its own in
+the AHB-Lite slave. Each crossing between the two is a request and acknowledge handshake on
+toggles, through two-flip-flop synchronizers (``recombiner_sync``), with the data held stable
+while the request is in flight.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -677,7 +677,7 @@ Port budgets
    * - AHB-Lite
      - 2.0 ns
      - 2.0 ns of the 4.0 ns ``hclk`` period, ample for the address decode. ``hreadyout``,
-       ``hrdata`` and ``hresp`` come from registers.
+       ``hrdata`` and ``hresp`` are decoded from registers only, with no path from an input.
    * - Tile ports
      - 600 ps
      - The top floorplan starts each tile port at 60% of the period outside the tile. The
@@ -705,7 +705,10 @@ Input FIFO and credit loop
 --------------------------
 
 To keep one beat a cycle, each credit must come back as a beat that can be issued within 16
-cycles, because only 16 credits exist.
+cycles, because only 16 credits exist. The controller's read latency L is counted from the
+cycle in which ``mem_credit`` is high to the cycle in which the beat is at ``mem_valid``, so
+a beat in the next cycle has L = 1. The table follows one credit from the cycle in which an
+entry is issued to the cycle in which the beat it brings back is issued.
 
 .. list-table:: Credit round trip
    :header-rows: 1
@@ -713,23 +716,23 @@ cycles, because only 16 credits exist.
 
    * - Step
      - Cycles
-   * - An entry leaves the FIFO and the ``mem_credit`` register is set
+   * - An entry is issued, and the ``mem_credit`` register is set at the end of that cycle
      - 1
    * - Credit pulse at ``mem_credit`` to beat at ``mem_valid`` (controller)
-     - at most 12
-   * - Beat into the port register
+     - L
+   * - Beat at ``mem_valid`` into the port register
      - 1
-   * - Port register into the FIFO
-     - 1
-   * - The new entry is issued
+   * - Port register into the FIFO and its registered not-empty flag (``beat_available``).
+       Issue can take the entry in the next cycle.
      - 1
    * - Round trip
-     - at most 16
+     - L + 3
 
-The port's part of the loop is four cycles, which leaves 12 for the controller's read
-latency. A slower controller still works but limits the rate to 16 / (L + 4) of full rate,
-for example 80% at L = 16. The FIFO has as many entries as there are credits, so it cannot
-overflow.
+The port's part of the loop is three cycles, so the round trip fits in 16 cycles up to
+L = 13 and the port keeps full rate that far. A slower controller still works but limits the
+rate to 16 / (L + 3) of full rate, for example 84% at L = 16. The controller rule of at most
+12 cycles (Recombiner Interface, section Integration rules) leaves one cycle of margin. The
+FIFO has as many entries as there are credits, so it cannot overflow.
 
 Output buffer capacity
 ----------------------
