@@ -55,10 +55,10 @@ ci-flow:
 # Whole sign-off
 # Every level from a clean checkout to GDS, the tile's views between them,
 # the sign-off command on each level, and the project's own checks with
-# their bad cases. Release 1.1 first rebuilds the layouts of release 1.0
-# from that commit, applies the tile's ECO and signs off the released top
-# again with the new tile. Independent steps run side by side: the released
-# top's rebuild beside the tile's ECO and sign-off, and the own checks beside
+# their bad cases. The layouts of release 1.0 are first rebuilt from that
+# commit, and both levels are signed off on them with the current RTL and
+# tests. Independent steps run side by side: the released top's rebuild
+# beside the tile's finishing stages and sign-off, and the own checks beside
 # the top's sign-off. A step that fails is reported and the rest still run,
 # so one pass lists every miss. The run records its figures in
 # runs/signoff.csv, to be committed with it; later runs, CI's and the
@@ -68,9 +68,9 @@ TOP_SIGNOFF_JOBS ?= 10
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS := build/signoff-logs
 OWN_CHECKS := timing-check tile-region slvt-share clock-report ir-report flat-timing scan-shift fourstate top-floorplan-check \
-  top-release-kept
+  release-kept
 OWN_BAD_CASES := timing-check-bad tile-region-bad slvt-share-bad clock-report-bad ir-report-bad flat-timing-bad top-floorplan-check-bad \
-  scan-shift-negative fourstate-negative views-check-bad eco-reading-bad top-release-kept-bad
+  scan-shift-negative fourstate-negative views-check-bad eco-reading-bad release-kept-bad
 
 .PHONY: signoff signoff-tile-branch
 signoff:
@@ -85,7 +85,7 @@ signoff:
 	echo "== released top rebuilt ($$(( ($$(date +%s) - started) / 60 )) min)"; \
 	views=$(SIGNOFF_LOGS)/tile-views.done; \
 	while [ ! -f $$views ] && kill -0 $$tile 2>/dev/null; do sleep 20; done; \
-	if [ "$$(cat $$views 2>/dev/null)" != 0 ]; then echo "== FAILED: the tile's ECO or views"; status=1; fi; \
+	if [ "$$(cat $$views 2>/dev/null)" != 0 ]; then echo "== FAILED: the tile's finishing stages or views"; status=1; fi; \
 	echo "== tile views written ($$(( ($$(date +%s) - started) / 60 )) min)"; \
 	step $(MAKE) --no-print-directory top-final TOP_CORES=8; \
 	step $(MAKE) --no-print-directory views NUM_CORES=4 TOP_CORES=4; \
@@ -100,9 +100,9 @@ signoff:
 	echo "== make signoff: $$(( ($$(date +%s) - started) / 60 )) min on $$(nproc) cores, status $$status"; \
 	exit $$status
 
-# The tile's branch: ECO, views, then its sign-off. The top's stages wait
-# only for the views, which the branch marks as written. The ECO stages run
-# at six threads, beside the eight of the released top's rebuild.
+# The tile's branch: finishing stages, views, then its sign-off. The top's
+# stages wait only for the views, which the branch marks as written. The
+# stages run at six threads, beside the eight of the released top's rebuild.
 signoff-tile-branch:
 	@rm -f $(SIGNOFF_LOGS)/tile-views.done; status=0; \
 	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
@@ -121,8 +121,6 @@ pictures:
 	  PICTURE_PNG=runs/top-place.png PICTURE_RESOLUTION=0.35 $(PICTURE)
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=runs/top-route.png PICTURE_RESOLUTION=0.4 $(PICTURE)
 	PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_PNG=runs/tile-route.png PICTURE_RESOLUTION=0.15 $(PICTURE)
-	PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_PNG=runs/tile-round-eco.png PICTURE_RESOLUTION=0.03 \
-	  PICTURE_AREA='38 54 59.6 81' PICTURE_SELECT='eco_round* u_adder_tree/total_sticky*' $(PICTURE)
 
 # Documents, with any docutils warning taken as an error
 DOCS := $(wildcard doc/*.rst)

@@ -21,9 +21,8 @@ release-2, built the same outlines and pins with two changes to the flow: repair
 history nets join the history fence, and the leaf buffer at each SRAM clock pin is a BUFx4f,
 where release-1 built a BUFx12. Release-3 added one more, the SRAM grid's halo of 1.9 um, and
 passed sign-off and every check of the project's own. Their figures are in their own records,
-and the power section gives their drops. Release 1.1 changes only the tile's output rounding,
-by an ECO on release-3's layout; the Release notes at the end give what it changed. Positions
-are in um from the lower-left corner of the level named, as drawn (R0).
+and the power section gives their drops. Positions are in um from the lower-left corner of
+the level named, as drawn (R0).
 
 
 Outline and pins
@@ -426,15 +425,15 @@ holds the ``hclk`` flip-flops of the AHB-Lite slave.
    * - 0, 2, 3, 4, 5
      - ``clk``
      - 290
-     - 1,578 + 1,580
-     - 3,448
-     - true
+     - 1,578 + 1,579
+     - 3,447
+     - inverted
    * - 1, 6, 7
      - ``clk``
      - 291
-     - 1,578 + 1,580
-     - 3,449
-     - inverted
+     - 1,578 + 1,579
+     - 3,448
+     - true
    * - 8
      - ``hclk``
      - 232
@@ -442,16 +441,14 @@ holds the ``hclk`` flip-flops of the AHB-Lite slave.
      - 232
      - true
 
-The lengths are those of Release 1.1, as the scan shift simulation of round-eco-1 counted them
-on the final netlists. The top's shares are release-1's. Release 1.1's sticky register joined
-tile chain 1, which had 1,579 flip-flops in Release 1.0, so each top chain then had one stage
-fewer and the opposite output polarity. Each stage is an SDFH
+The top's shares and the tile chains are those of release-1, as its scan script stitched them
+and as its scan shift simulation counted them on the final netlists. Each stage is an SDFH
 flip-flop, whose only output QN drives the next scan input, so a bit is inverted once per
 flip-flop. A bit that passes an odd number of flip-flops leaves inverted, as the last
 column shows. No inverter lies between the stages.
 
 In shift ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate is held open by
-its test enable. A full load of the longest chain takes 3,449 cycles, about 34.5 us. In
+its test enable. A full load of the longest chain takes 3,448 cycles, about 34.5 us. In
 ``func``, ``scan_en`` must be low.
 
 
@@ -601,98 +598,13 @@ Engineering changes
 
 Neither level contains spare cells. No unused gates or flip-flops were placed in the tile or
 at the top, and the fill is plain filler cells with no logic, so a functional change after
-tape-out needs new base layers (every mask), not a metal-only revision. Release 1.1 was
-made before tape-out as an ECO on the released layout of Release 1.0: every released cell
-keeps its place, the new cells sit in sites that fillers held, and only the nets that the
-new cells touch were routed again.
+tape-out needs new base layers (every mask), not a metal-only revision.
 
 
 Release notes
 =============
 
-Release 1.1
------------
-
-The output rounding of every tile is round half to even (Recombiner specification, section
-Function), where Release 1.0 rounded half up. With power-of-two calibration taps, such as one
-tap of 0x040 on one band, every odd sample landed on a tie, and round half up added 1/4 LSB
-on average to a calibrated record. Samples 1, 3, -1 and -3 through that tap now give 0, 2, 0
-and -2, where Release 1.0 gave 1, 2, 0 and -1. Saturation is unchanged and still follows the
-rounding. Only a tie whose lower output is even gives a different output from Release 1.0's,
-one LSB lower.
-
-The tile's round stage has one more register, the sticky bit (the OR of bits 5 to 0 of the
-total), and one gate that forms the rounding increment from the half bit, the output's least
-significant bit and the sticky bit. The change was made on the routed tile of Release 1.0 by
-a scripted ECO. It added 67 cells (the register, 65 gates of its cone and the increment gate)
-in free sites beside the round stage, within 16 um of the half bit's register, and moved,
-resized or removed no released cell. The new register sits on the clock leaf of the half
-bit's register and follows it on its scan chain. The top's own layout is that of Release 1.0,
-with the new tile's views and GDS.
-
-.. list-table:: Views of Release 1.1
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Change from Release 1.0
-   * - Both LEFs, pins, outlines
-     - None. The tile's abstract is identical, byte for byte.
-   * - Tile GDS and netlist
-     - The 67 new cells and the rerouted nets. The tile's GDS merged into the top's is the new one.
-   * - Tile Liberty
-     - Rebuilt from the ECO'd tile. The clock insertion from its pin is 269.2 ps at SS, as
-       before.
-   * - Tile SPEF and SDC
-     - Rebuilt from the ECO'd tile.
-   * - Top netlist, placement and routing
-     - None.
-   * - Scan chains
-     - One flip-flop more in one chain of each tile, so each top chain k is one flip-flop longer
-       and its output polarity is the opposite of Release 1.0's (see Scan).
-
-.. list-table:: Figures that moved, release-3 (Release 1.0) against round-eco-1 (Release 1.1)
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-   * - Tile setup slack, ``func``, SS
-     - +8.5 ps
-     - +6.5 ps
-   * - Tile logic cells, synthesized
-     - 24,277
-     - 24,355
-   * - Tile registers
-     - 3,157
-     - 3,158
-   * - Tile placed cells
-     - 30,185
-     - 30,252
-   * - Tile cell area
-     - 3,932.4 um2 (61.8%)
-     - 3,940.7 um2 (61.9%)
-   * - Tile wire length
-     - 127,991 um
-     - 128,296 um
-   * - Tile power, workload at TT
-     - 13.24 mW
-     - 13.27 mW
-   * - Top power, workload at TT
-     - 164.6 mW
-     - 164.9 mW
-   * - Logic cells of all levels
-     - 204,027
-     - 204,651
-   * - Top chains 0, 2, 3, 4, 5
-     - 3,447 flip-flops, inverted
-     - 3,448 flip-flops, true
-   * - Top chains 1, 6, 7
-     - 3,448 flip-flops, true
-     - 3,449 flip-flops, inverted
-
-The tile's setup figure is that of the coefficient input ``coef_data_q[3]``, whose path is
-unchanged. Its budget counts from the register nearest the tile's mean clock arrival, and the
-new register moved that choice to a register whose clock arrives 2.0 ps later at SS. Hold at
-FF (+12.2 ps), the tile's IR drop and every figure of the top's own timing are unchanged.
+Release 1.0 is the current release. Its layouts are those of release-3, rebuilt from commit
+``48d03eb``, and the hand-off views are written from them. The output rounding is round half up
+(Recombiner specification, section Function), and both testbenches hold ties at zero and next
+to both saturation limits to it.

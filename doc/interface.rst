@@ -245,13 +245,12 @@ every band. With ``up_ready`` held low the block keeps taking input until its 51
 buffer is reserved, then stops issue, and the credits stop shortly after.
 
 Each output word is the exact filter sum (Recombiner specification, section Function), which
-has 11 fraction bits, rounded to 4 fraction bits, half to even, and then saturated to 16 bits.
-The rounding adds 2^6 to the sum before an arithmetic shift right by 7 bits, except when bits
-6 to 0 of the sum (in two's complement) are exactly 1000000 and bit 7 is 0, where the shift
-alone gives the even output. Ties go to the even output at either sign, any other sum goes to
-the nearer output, and saturation applies to the rounded value. The examples below give sums
-in units of 2^-11. The first four are the outputs of a set with one tap of 0x040 (2^-5) on
-one band and all other taps zero, for samples 1, 3, -1 and -3.
+has 11 fraction bits, rounded half up to 4 fraction bits and then saturated to 16 bits. The
+rounding adds 2^6 to the sum before an arithmetic shift right by 7 bits, so a tie goes to the
+upper output at either sign, any other sum goes to the nearer output, and saturation applies
+to the rounded value. The examples below give sums in units of 2^-11. The first four are the
+outputs of a set with one tap of 0x040 (2^-5) on one band and all other taps zero, for
+samples 1, 3, -1 and -3.
 
 .. list-table:: Output rounding
    :header-rows: 1
@@ -263,7 +262,7 @@ one band and all other taps zero, for samples 1, 3, -1 and -3.
      - Note
    * - 64
      - 0 and 1
-     - 0
+     - 1
      -
    * - 192
      - 1 and 2
@@ -275,7 +274,7 @@ one band and all other taps zero, for samples 1, 3, -1 and -3.
      -
    * - -192
      - -2 and -1
-     - -2
+     - -1
      -
    * - 65
      - not a tie
@@ -283,7 +282,7 @@ one band and all other taps zero, for samples 1, 3, -1 and -3.
      - Nearer output
    * - 4,194,112
      - 32,766 and 32,767
-     - 32,766
+     - 32,767
      -
    * - 4,194,240
      - 32,767 and 32,768
@@ -291,7 +290,7 @@ one band and all other taps zero, for samples 1, 3, -1 and -3.
      - Rounds to 32,768, then saturates
    * - -4,194,240
      - -32,768 and -32,767
-     - -32,768
+     - -32,767
      -
    * - -4,194,368
      - -32,769 and -32,768

@@ -54,26 +54,20 @@ samples or unknown values.
      - 16-bit two's complement, 4 fraction bits (Q12.4)
      - -2048.0 to 2047.9375
 
-round4 rounds the sum to 4 fraction bits, half to even (convergent rounding). It adds 2^6 to
-the sum and shifts it right arithmetically by 7 bits, except when bits 6 to 0 of the sum (in
-two's complement) are exactly 1000000 and bit 7 is 0. Such a sum lies exactly half-way
-between two outputs, the lower one even, and the shift alone gives that even output. At any
-other tie the added 2^6 carries the sum up to the even output above it. Ties therefore go to
-the even output at either sign, and every other sum goes to the nearer output, for example
-1 for a sum of 65 and -1 for -65. sat16 then clamps the rounded value to [-32768, 32767].
+round4 adds 2^6 to the sum and shifts it right arithmetically by 7 bits, which rounds half
+up to 4 fraction bits. A sum that lies exactly half-way between two outputs goes to the upper
+one at either sign, and every other sum goes to the nearer output. sat16 then clamps the
+rounded value to [-32768, 32767].
 
 Ties are common with power-of-two taps, which calibration loads. With one tap of 0x040
-(2^-5) on one band and all other taps zero, the sum is 64 x, which is x / 2 output LSBs, and
-every odd sample lands half-way. Samples 1, 3, -1 and -3 give 0, 2, 0 and -2. Odd samples
-round down and up in turn (1 to 0, 3 to 2, 5 to 2, 7 to 4, mirrored for negative
-samples), and a calibrated record gains no average offset from its ties.
+(2^-5) on one band and all other taps zero, the sum is 64 x, which is x / 2 output LSBs, so
+every odd sample lands half-way. Samples 1, 3, -1 and -3 then give 1, 2, 0 and -1.
 
-Saturation follows the rounding, so a tie at a limit is rounded first and clamped after. A
-sum half-way between 32,766 and 32,767 (4,194,112) gives 32,766, and one half-way between
-32,767 and 32,768 (4,194,240) rounds to 32,768 and is clamped to 32,767. At the negative
-limit a sum half-way between -32,767 and -32,768 (-4,194,240) gives -32,768, and so does one
-half-way between -32,768 and -32,769 (-4,194,368), which rounds to the even -32,768 and needs
-no clamp.
+Saturation follows the rounding. A sum half-way between 32,766 and 32,767 (4,194,112) gives
+32,767, and one half-way between 32,767 and 32,768 (4,194,240) rounds to 32,768 and is
+clamped to 32,767. At the negative limit a sum half-way between -32,768 and -32,767
+(-4,194,240) gives -32,767, and one half-way between -32,769 and -32,768 (-4,194,368) rounds
+to -32,768 and needs no clamp.
 
 As a worked example, let output band 0 of the active set have h[0][0][0] = 0x266
 (614/2048, about 0.2998) and h[0][1][2] = 0xE00 (-0.25), with all other taps zero. For

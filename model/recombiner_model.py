@@ -18,11 +18,8 @@ def signed(value, bits):
 
 
 def round4(total):
-    # Sums carry 11 fraction bits, so 7 bits are dropped with an arithmetic
-    # shift (Python's >> floors negative values). The half is added unless the
-    # total lies exactly half-way and the output below it is even.
-    if total & 0xFF == 0x40:
-        return total >> 7
+    # Sums carry 11 fraction bits: add half an output LSB, then drop 7 bits
+    # with an arithmetic shift (Python's >> floors negative values).
     return (total + (1 << 6)) >> 7
 
 

@@ -39,12 +39,12 @@ class ModelTest(unittest.TestCase):
         outputs = model.run_segment(samples, (0, 0, 0, 0), [(0, model.CoefficientSet(coefs))])
         self.assertEqual(outputs[2][0], 1456)
 
-    def test_ties_to_even(self):
+    def test_round_half_up(self):
         # One LSB tap: the sum is the sample itself in units of 2^-11, and an
         # output LSB is 2^-4, so 64 is exactly half of it
         coefs = single_filter(2, 2, [1, 0, 0, 0, 0, 0, 0, 0])
         inputs = [64, 192, 320, 448, -64, -192, -320, -448]
-        expected = [0, 2, 2, 4, 0, -2, -2, -4]
+        expected = [1, 2, 3, 4, 0, -1, -2, -3]
         samples = [(0, 0, value, 0) for value in inputs]
         outputs = model.run_segment(samples, (0, 0, 0, 0), [(0, coefs)])
         self.assertEqual([row[2] for row in outputs], expected)
@@ -62,7 +62,7 @@ class ModelTest(unittest.TestCase):
         # One tap of 0x040 (2^-5) gives y = x / 2, so every odd sample is a tie
         coefs = single_filter(0, 0, [0x040, 0, 0, 0, 0, 0, 0, 0])
         inputs = [1, 3, -1, -3, 5, 7, -5, -7, 0, 2, -2, 511, -511, -512, 509]
-        expected = [0, 2, 0, -2, 2, 4, -2, -4, 0, 1, -1, 256, -256, -256, 254]
+        expected = [1, 2, 0, -1, 3, 4, -2, -3, 0, 1, -1, 256, -255, -256, 255]
         samples = [(value, 0, 0, 0) for value in inputs]
         outputs = model.run_segment(samples, (0, 0, 0, 0), [(0, coefs)])
         self.assertEqual([row[0] for row in outputs], expected)
@@ -70,12 +70,12 @@ class ModelTest(unittest.TestCase):
     def test_ties_at_saturation(self):
         # Totals half-way between two outputs next to each limit, in units of 2^-11
         cases = [
-            (32766 * 128 + 64, 32766),
+            (32766 * 128 + 64, 32767),
             (32767 * 128 + 64, 32767),
             (32768 * 128 + 64, 32767),
             (32765 * 128 + 64, 32766),
             (-32767 * 128 + 64, -32766),
-            (-32768 * 128 + 64, -32768),
+            (-32768 * 128 + 64, -32767),
             (-32769 * 128 + 64, -32768),
             (-32770 * 128 + 64, -32768),
         ]
@@ -92,19 +92,19 @@ class ModelTest(unittest.TestCase):
         samples = [(-512, value, 0, 0) for value in [0] * 3 + high]
         samples += [(511, value, 0, 0) for value in [0] * 3 + low]
         outputs = [row[3] for row in model.run_segment(samples, (0, 0, 0, 0), [(0, coefs)])]
-        self.assertEqual(outputs[3:7], [32766, 32767, 32767, 32766])
-        self.assertEqual(outputs[10:15], [-32768, -32766, -32768, -32768, -32766])
+        self.assertEqual(outputs[3:7], [32767, 32767, 32767, 32766])
+        self.assertEqual(outputs[10:15], [-32767, -32766, -32768, -32768, -32765])
 
     def test_tie_vectors(self):
         # The directed segment of the saturation vectors lands its ties where
         # its generator says
         coefs = make_cases.make_sets()[make_cases.TIE_SET]
         outputs = model.run_segment(make_cases.tie_samples(), (0, 0, 0, 0), [(0, coefs)])
-        self.assertEqual([row[0] for row in outputs[0:8]], [0, 2, 0, -2, 2, 4, -2, -4])
+        self.assertEqual([row[0] for row in outputs[0:8]], [1, 2, 0, -1, 3, 4, -2, -3])
         self.assertEqual([row[2] for row in outputs[22:29]],
-                         [32766, 32767, 32767, 32766, 32767, 32766, 32767])
+                         [32767, 32767, 32767, 32766, 32767, 32766, 32767])
         self.assertEqual([row[2] for row in outputs[35:42]],
-                         [-32768, -32766, -32768, -32768, -32766, -32767, -32764])
+                         [-32767, -32766, -32768, -32768, -32765, -32767, -32764])
 
     def test_saturation(self):
         # 32 products of 2047 * 511 sum to 33,472,544, far above the range

@@ -1,7 +1,7 @@
-// Accumulator sum in two register stages, then round half to even, saturate and register the result.
+// Accumulator sum in two register stages, then round half up, saturate and register the result.
 // Every product reaches the tree with an offset of 341 * 2^12 from the
 // multiplier, so the sum of the 32 products is unsigned. The rounding stage
-// removes 32 offsets and adds the rounding increment.
+// removes 32 offsets and adds the rounding half in one constant.
 module recombiner_tile_adder_tree #(
   parameter UNITS = 16,
   parameter LANES = 4,
@@ -43,28 +43,21 @@ module recombiner_tile_adder_tree #(
   endgenerate
 
   // Second stage
-  // Bits 5 to 0 of the total decide only whether a total with bit 6 set lies
-  // exactly half-way between two outputs, so they are stored as one sticky
-  // bit, their OR.
+  // Bits below 6 of the total cannot change the rounded result, so they are
+  // not stored.
   wire [26:0] band_total = {2'b0, band_sums[24:0]} + {2'b0, band_sums[49:25]} + {2'b0, band_sums[74:50]} + {2'b0, band_sums[99:75]};
   reg  [20:0] total;
-  reg         total_sticky;
 
   always @(posedge clk) begin
     total <= band_total[26:6];
-    total_sticky <= |band_total[5:0];
   end
 
-  // Round half to even and saturate
-  // The 32 product offsets, 32 x 341 x 2^12, are 349184 in units of 2^7, an
-  // even number, so bits 7 to 0 of the unsigned total are those of the
-  // signed one. Bit 6 (total[0]) is the half, bit 7 (total[1]) the output's
-  // least significant bit. The half is added unless the total lies exactly
-  // half-way (bit 6 set, bits 5 to 0 clear) and the output below it is even.
+  // Round and saturate
+  // The rounding half carries bit 6 of the total into bit 7. The 32 product
+  // offsets, 32 x 341 x 2^12, are 349184 in units of 2^7.
   localparam [19:0] OFFSET_SCALED = 20'd349184;
 
-  wire        round_up = total[0] & (total[1] | total_sticky);
-  wire [19:0] scaled = total[20:1] + {19'b0, round_up} - OFFSET_SCALED;
+  wire [19:0] scaled = total[20:1] + {19'b0, total[0]} - OFFSET_SCALED;
   wire        above = ~scaled[19] & (|scaled[18:15]);
   wire        below = scaled[19] & ~(&scaled[18:15]);
   wire [15:0] saturated = above ? 16'h7fff : (below ? 16'h8000 : scaled[15:0]);

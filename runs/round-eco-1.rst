@@ -41,7 +41,7 @@ The stage took 16 minutes at six threads, most of it in detailed routing. The in
 (an AO21 of the three QN outputs) drives the three adder inputs that the half bit drove. The
 new register joins the clock leaf and the scan enable of the half bit's register and follows
 it on its scan chain. runs/tile-round-eco.png shows the new cells, highlighted, around the
-round stage. The first attempt used filler_placement to fill the gaps again, which filled
+round stage (``make pictures`` at commit ``e1217a8``, whose flow still holds the ECO). The first attempt used filler_placement to fill the gaps again, which filled
 every gap anew and renamed the released fill, so the fill is now put back by name and only
 the sites beside the new cells get new fillers.
 

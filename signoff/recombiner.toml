@@ -4,16 +4,10 @@ design = "designs/recombiner.json"
 patience = 4
 
 [files]
+# The top is the release build's, and so is its synthesis
 synth = "build/base/build/top/results/1_2_yosys.v"
 odb = "build/top/results/6_final.odb"
 gds = "build/top/results/6_final.gds"
-
-# Release 1.1: the routed top of release 1.0, rebuilt from its commit
-# (flow/lib/release.mk), signed off again with the ECO'd tile's views and GDS
-[frozen]
-start = "build/base/build/top/results/6_final.def"
-keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the top's own layout is not rebuilt; only the tile's views and GDS are new"
 
 [[mode]]
 name = "func"
@@ -70,9 +64,9 @@ fails = "bench:run/test=switch"
 patch = "tests/faults/beats_after_core_reset.patch"
 fails = "bench:run/test=core_reset"
 
-# Round half up planted back into the output rounding
+# Ties rounded half to even planted into the output rounding
 [[fault]]
-patch = "tests/faults/round_half_up.patch"
+patch = "tests/faults/round_half_even.patch"
 fails = "bench:run/test=saturation"
 
 # Resets

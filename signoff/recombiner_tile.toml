@@ -7,14 +7,6 @@ synth = "build/tile/results/1_2_yosys.v"
 odb = "build/tile/results/6_final.odb"
 gds = "build/tile/results/6_final.gds"
 
-# Release 1.1: the round stage's change as a functional ECO on the routed
-# tile of release 1.0, rebuilt from its commit (flow/lib/release.mk)
-[frozen]
-start = "build/base/build/tile/results/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_adder_tree.total_sticky$_DFF_P_"]
-reason = "the ECO adds the sticky register, its cone and the rounding gate in free sites and routes only the nets they touch, so the netlist and logic change by design and the base layers by the new cells; the sticky register is the clock tree's one new sink, on the leaf of the half bit's register"
-
 # SRAMs of the top, simulated around the tile by the top's testbench
 [[macro]]
 name = "fakeram7_256x32"
@@ -76,7 +68,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the two chains stitched on the database after synthesis"
 
-# Round half up planted back into the output rounding
+# Ties rounded half to even planted into the output rounding
 [[fault]]
-patch = "tests/faults/round_half_up.patch"
+patch = "tests/faults/round_half_even.patch"
 fails = "bench:run/test=saturation"

@@ -174,13 +174,10 @@ module recombiner_tb;
   integer bands = 4;
   integer taps = 8;
 
-  // Round half to even, then saturate
+  // Round half up, then saturate
   function automatic logic [15:0] output_word(input longint total);
     longint value;
-    if (total[7:0] == 8'h40)
-      value = total >>> 7;
-    else
-      value = (total + 64) >>> 7;
+    value = (total + 64) >>> 7;
     if (value > 32767)
       value = 32767;
     if (value < -32768)
@@ -1709,9 +1706,9 @@ module recombiner_tb;
   longint tie_total [0:TIE_CASES-1] = '{64, 192, 320, -64, -192, -320, 65, -65,
                                         4194112, 4194240, 4194368,
                                         -4194112, -4194240, -4194368, -4194496};
-  integer tie_output [0:TIE_CASES-1] = '{0, 2, 2, 0, -2, -2, 1, -1,
-                                         32766, 32767, 32767,
-                                         -32766, -32768, -32768, -32768};
+  integer tie_output [0:TIE_CASES-1] = '{1, 2, 3, 0, -1, -2, 1, -1,
+                                         32767, 32767, 32767,
+                                         -32766, -32767, -32768, -32768};
 
   // The first segment of the vectors holds directed ties, around zero and at
   // both saturation limits

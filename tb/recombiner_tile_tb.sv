@@ -165,12 +165,7 @@ module recombiner_tile_tb;
     for (integer i = 0; i < 4; i = i + 1)
       for (integer k = 0; k < history_fill; k = k + 1)
         total = total + longint'(tap_of(active[i], k)) * longint'(sample_of(history[k], i));
-    // Round half to even: the half is not added to a tie whose output
-    // below is even
-    if (total[7:0] == 8'h40)
-      total = total >>> 7;
-    else
-      total = (total + 64) >>> 7;
+    total = (total + 64) >>> 7;
     if (total > 32767) begin
       total = 32767;
       saturated_high = saturated_high + 1;
@@ -210,9 +205,9 @@ module recombiner_tile_tb;
     0, 0, 0, -127, -125, -129, -131, -123, -126, -121, -133, 1};
   integer tie_output [0:TIE_SAMPLES-1] = '{
     0, 0,
-    0, 2, 0, -2, 2, 4, -2, -4, 0, 1, -1, 2, -2, 256, -256, -256, 254, -254, 128, -128, 128, -128,
-    32766, 32767, 32767, 32766, 32767, 32766, 32767, 32764,
-    16400, 32, -16336, -32768, -32766, -32768, -32768, -32766, -32767, -32764, -32768, -32704};
+    1, 2, 0, -1, 3, 4, -2, -3, 0, 1, -1, 2, -2, 256, -255, -256, 255, -254, 128, -127, 129, -128,
+    32767, 32767, 32767, 32766, 32767, 32766, 32767, 32765,
+    16400, 32, -16336, -32767, -32766, -32768, -32768, -32765, -32767, -32764, -32768, -32703};
 
   integer tie_step = 0;
   integer tie_wait = 0;

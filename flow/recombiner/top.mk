@@ -80,9 +80,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-cts
 
 # Routed top
-# Release 1.1 keeps the routed top of release 1.0 (flow/lib/release.mk) and
-# signs it off again with the new tile's views: the repair stage below times
-# it with them and the finishing stage merges the new tile's GDS.
+# The signed-off top is the routed top of release 1.0 (flow/lib/release.mk).
+# The repair stage below times it with the tile's views and the finishing
+# stage merges the tile's GDS, both built from the released tile.
 # TOP_LAYOUT=new routes the top from its own floorplan instead.
 TOP_LAYOUT ?= release
 ifeq ($(TOP_LAYOUT),release)
@@ -175,14 +175,9 @@ TOP_CHECK = openroad -python -exit scripts/check_floorplan.py
 TOP_CHECK_LEVELS ?= tile top
 TOP_BAD_CASE := tests/cases/tile_pin_on_north_edge.def
 
-# In release 1.1 the tile is judged on its final database, which holds the
-# ECO's cells, against the released floorplan, and the top, which the
-# release keeps, on its released placement.
-ifeq ($(TILE_LAYOUT),eco)
-TOP_CHECK_TILE = --database $(TILE_RESULTS)/6_final.odb --floorplan $(BASE_TILE_RESULTS)/2_1_floorplan.odb
-else
-TOP_CHECK_TILE = --results $(TILE_RESULTS)
-endif
+# Released layouts are judged on the release build's databases, which the
+# kept check below shows equal to the final ones.
+TOP_CHECK_TILE_RESULTS = $(if $(filter release,$(TILE_LAYOUT)),$(BASE_TILE_RESULTS),$(TILE_RESULTS))
 TOP_CHECK_TOP_RESULTS = $(if $(filter release,$(TOP_LAYOUT)),$(BASE_TOP_RESULTS),$(TOP_RESULTS))
 
 .PHONY: top-floorplan-check top-floorplan-check-bad
@@ -190,7 +185,7 @@ top-floorplan-check:
 	@status=0; \
 	for level in $(TOP_CHECK_LEVELS); do \
 	  case $$level in \
-	    tile) $(TOP_CHECK) --level tile $(TOP_CHECK_TILE) --config $(TILE_CONFIG) || status=1 ;; \
+	    tile) $(TOP_CHECK) --level tile --results $(TOP_CHECK_TILE_RESULTS) --config $(TILE_CONFIG) || status=1 ;; \
 	    top) $(TOP_CHECK) --level top --results $(TOP_CHECK_TOP_RESULTS) --config $(TOP_CONFIG) || status=1 ;; \
 	  esac; \
 	done; \
@@ -208,30 +203,33 @@ top-floorplan-check-bad:
 TOP_HELP = top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-report \
   top-floorplan-check top-floorplan-check-bad top-clean
 
-# Released top kept as built
-# Release 1.1 keeps the released top's database, which sign-off's frozen
-# check refuses as its start when the final database equals it, so that
-# check starts from the released DEF, which gives it no core area. The final
-# database must equal the released one byte for byte. The bad case passes
-# only when the check fails on the released top before its ECO stage.
-KEPT_START ?= $(BASE_TOP_RESULTS)/6_final.odb
-KEPT_FINAL ?= $(TOP_RESULTS)/6_final.odb
+# Released layouts kept as built
+# The final database of each level must equal the release build's byte for
+# byte. The bad case passes only when the check fails at both levels against
+# the release build's routed databases, taken before its repair stage.
+KEPT_STAGE ?= 6_final
 
-.PHONY: top-release-kept top-release-kept-bad
-top-release-kept:
-	@for file in $(KEPT_START) $(KEPT_FINAL); do \
-	  test -f $$file || { echo "KEPT FAIL: no $$file"; exit 1; }; \
-	done
-	@if cmp -s $(KEPT_START) $(KEPT_FINAL); then \
-	  echo "KEPT PASS: $(KEPT_FINAL) equals the released $(KEPT_START)"; \
-	else \
-	  echo "KEPT FAIL: $(KEPT_FINAL) differs from the released $(KEPT_START)"; exit 1; \
-	fi
+.PHONY: release-kept release-kept-bad
+release-kept:
+	@status=0; \
+	for pair in $(BASE_TILE_RESULTS)/$(KEPT_STAGE).odb:$(TILE_RESULTS)/6_final.odb \
+	    $(BASE_TOP_RESULTS)/$(KEPT_STAGE).odb:$(TOP_RESULTS)/6_final.odb; do \
+	  start=$${pair%%:*}; final=$${pair#*:}; \
+	  if [ ! -f $$start ] || [ ! -f $$final ]; then \
+	    echo "KEPT FAIL: no $$start or no $$final"; status=1; \
+	  elif cmp -s $$start $$final; then \
+	    echo "KEPT PASS: $$final equals the released $$start"; \
+	  else \
+	    echo "KEPT FAIL: $$final differs from the released $$start"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
-top-release-kept-bad:
+release-kept-bad:
 	@mkdir -p $(TOP_DIR)
-	@if $(MAKE) --no-print-directory top-release-kept KEPT_START=$(BASE_TOP_RESULTS)/5_route.odb \
-	    > $(TOP_DIR)/kept_bad_case.log 2>&1; then \
-	  echo "kept check passed the released top before its ECO stage"; exit 1; \
+	@if $(MAKE) --no-print-directory release-kept KEPT_STAGE=5_route > $(TOP_DIR)/kept_bad_case.log 2>&1; then \
+	  echo "kept check passed the release build's routed databases"; exit 1; \
 	fi
-	@grep "^KEPT FAIL: .* differs from the released .*5_route.odb" $(TOP_DIR)/kept_bad_case.log
+	@test $$(grep -c "^KEPT FAIL: .* differs from the released .*5_route.odb" $(TOP_DIR)/kept_bad_case.log) = 2 || \
+	  { cat $(TOP_DIR)/kept_bad_case.log; echo "kept check did not fail at both levels"; exit 1; }
+	@grep "^KEPT FAIL" $(TOP_DIR)/kept_bad_case.log

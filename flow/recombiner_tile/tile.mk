@@ -87,25 +87,19 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global_route
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_1_grt
 
 # Routed tile
-# Release 1.1 starts from the routed tile of release 1.0 (flow/lib/release.mk)
-# and adds the round stage's change by a functional ECO. TILE_LAYOUT=new
-# routes the current RTL from its own floorplan instead.
-TILE_LAYOUT ?= eco
-TILE_ROUND_ECO_FILES := $(TILE_COMMON) scripts/eco_cone.py flow/lib/eco_route.tcl flow/recombiner_tile/round_eco.tcl
-TILE_ECO_CONE := $(TILE_RESULTS)/round_eco_cone.tcl
+# The signed-off tile is the routed tile of release 1.0 (flow/lib/release.mk),
+# whose RTL is the current one. It passes through the repair and finishing
+# stages below unchanged, and equivalence is proved against the current
+# synthesis. TILE_LAYOUT=new routes the tile from its own floorplan instead.
+TILE_LAYOUT ?= release
 
-ifeq ($(TILE_LAYOUT),eco)
-$(TILE_STAMPS)/round_eco: $(TILE_RESULTS)/1_synth.odb FORCE
+ifeq ($(TILE_LAYOUT),release)
+$(TILE_STAMPS)/release: $(TILE_RESULTS)/1_synth.odb FORCE
 	@test -f $(BASE_TILE_RESULTS)/6_final.odb || { echo "no release tile: make base-tile first"; exit 1; }
-	$(call stamp,$@,$(BASE_TILE_RESULTS)/6_final.odb $(BASE_TILE_RESULTS)/6_final.sdc $(TILE_SYNTH_V) \
-	  $(TILE_ROUND_ECO_FILES),$(TILE_SETTINGS))
-$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/round_eco
-	cp $(BASE_TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/5_0_release.odb
-	cp $(BASE_TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/5_0_release.sdc
-	python3 scripts/eco_cone.py --netlist $(TILE_SYNTH_V) --module recombiner_tile_adder_tree \
-	  --instance u_adder_tree --register '\total_sticky$$_DFF_P_' --prefix eco_round --out $(TILE_ECO_CONE)
-	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(abspath flow/recombiner_tile/round_eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_0_round_eco ECO_CONE_TCL=$(abspath $(TILE_ECO_CONE))
+	$(call stamp,$@,$(BASE_TILE_RESULTS)/6_final.odb $(BASE_TILE_RESULTS)/6_final.sdc,$(TILE_SETTINGS))
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/release
+	cp $(BASE_TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/5_route.sdc
+	cp $(BASE_TILE_RESULTS)/6_final.odb $@
 else
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -11,29 +11,12 @@ top-level logic with seven SRAMs.
 
 ## Status
 
-Release 1.1 changes the tile's output rounding from round half up to round half to even, as a
-functional ECO on the released layout (Integration Notes, Release notes). Its development run,
-round-eco-1 (runs/round-eco-1.rst), gives `SIGNOFF PASS` on the tile, and the top passes every
-check but one, which is open on a fault of the command. Release 1.1 is not signed off: besides
-that open item, its release run has not been made, that is one
-`make signoff` from a clean checkout that rebuilds release 1.0 from `48d03eb`, applies the change
-and gives `SIGNOFF PASS` at both levels, then `signoff run --release` on both levels and the
-`--record` rows from that run. Until then the README's table gives release-3's figures and
-runs/signoff.csv holds release-3's rows.
-
-In round-eco-1 the rebuild of `48d03eb` gave release-3's tile and top figure for figure (wire
-127,991 and 187,455 um, setup +8.5 and +5.5 ps). The ECO added 67 cells to the tile and moved,
-resized or removed none (sign-off's `frozen`: cells_added 67, cells_removed 0, cells_resized 0,
-cells_moved 0, nets_rerouted 189), and the tile passes every check of sign-off, `frozen` and
-`equiv` with the new synthesis among them (24,355 logic cells, 78 more than release 1.0's),
-with setup +6.5 ps at SS and hold +12.2 ps at FF. The top, whose own layout is release 1.0's,
-passes every check but `frozen`, which is open on a fault of the command (signoff/pending): the
-final top equals the released one byte for byte, and `frozen` refuses a start that is the final
-layout itself, so it starts from the released DEF, which carries no core area. Against that DEF
-every kept item but the core outline shows 0 changes, and `make top-release-kept` stands in. Every
-check of the project's own passes on round-eco-1's databases, each bad case failing as it must.
-The ECO now reads the port budgets' reference registers as sign-off's one-corner sessions pick
-them, and its reading equals sign-off's on the same endpoints at both levels.
+The output rounds half up, as the requirements state (Recombiner specification, section
+Function). The RTL is release 1.0's, so the signed-off layouts are release 1.0's, rebuilt from
+commit `48d03eb` (flow/lib/release.mk), and both levels are signed off on them with the
+current testbenches, which hold ties at zero and next to both saturation limits to round
+half up. The sign-off run of this state is still to be recorded, so the table below gives
+release-3's figures.
 
 Release 1.0 is signed off in full on release-3 (record in runs/release-3.rst). One `make signoff`
 from a clean checkout of commit `48d03eb`, with build/ empty and the thread counts pinned, built the
@@ -90,19 +73,19 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
   threads with every recorded figure the same. The earlier reading of a thread-count spread
   (+8.5 against +22.3 ps in the tile) came from the history-fence change. Builds at other thread
   counts have not been compared since.
-- Up to release-3 the ECO's setup repair ran in a session with the slow and fast corners
-  loaded together, which read the routed release-3 top at +2.9 ps where sign-off's one-corner
-  reading was +0.2 ps, because sign-off's SDC helper picks the port budgets' reference register
-  against every loaded corner at once (runs/release-3.rst). The ECO now reads its constraints
-  with the registers that sign-off's session of each corner picks, and stops unless its reading
-  equals sign-off's on the same endpoints; in round-eco-1 they are equal at both levels. This
-  holds for the worst endpoints only: the repair itself still times the slow corner with the
-  fast corner's registers while it repairs hold.
+- In release-3 the ECO's setup repair ran in a session with the slow and fast corners
+  loaded together, which read the routed top at +2.9 ps where sign-off's one-corner reading
+  was +0.2 ps, because sign-off's SDC helper picks the port budgets' reference register
+  against every loaded corner at once (runs/release-3.rst). The ECO stage now reads its
+  constraints with the registers that sign-off's session of each corner picks, and stops
+  unless its reading equals sign-off's on the same endpoints (round-eco-1 read them equal at
+  both levels). This holds for the worst endpoints only: the repair itself still times the
+  slow corner with the fast corner's registers while it repairs hold.
 - Neither level has spare cells, so any functional change after tape-out needs new base layers.
 - The port budgets count from the register nearest the mean clock arrival, so any change to
-  the clock tree's sinks can move them. Release 1.1's one new flip-flop moved the tile's
+  the clock tree's sinks can move them. In round-eco-1 one added flip-flop moved the tile's
   reference register to one whose clock arrives 2.0 ps later at SS, and the coefficient input
-  `coef_data_q[3]` lost 2.0 ps of setup (+8.5 to +6.5 ps) with no change on its path.
+  `coef_data_q[3]` lost 2.0 ps of setup with no change on its path.
 - One mutant survivor of the top (control draw, 19 of 20): the even tile's pending-swap flag is
   never set at the top, because the set loader marks only even samples, which are that tile's own
   trigger, so no legal input reaches it. The tile-alone bench, which marks odd samples, catches the
@@ -116,18 +99,20 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
 ## Releases
 
 Each release rebuilds from its own commit with `make signoff` in a clean checkout (build/
-empty). Release 1.1's make first takes the sources of `48d03eb` out of git (flow/lib/release.mk)
-and rebuilds release 1.0's layouts with them, so its checkout needs the repository's history.
+empty). From main, that make first takes the sources of `48d03eb` out of git
+(flow/lib/release.mk) and rebuilds release 1.0's layouts with them, so its checkout needs the
+repository's history.
 
 | release | commit | run | content |
 |---|---|---|---|
 | 1.0 | `aca1578` | release-1 | first signed-off build |
 | 1.0, rebuilt | `0071602` | release-2 | repair cells of history nets in the fence, BUFx4f at the SRAM clock pins |
 | 1.0, rebuilt | `48d03eb` | release-3 | SRAM grid halo of 1.9 um; signed off in full, every own check passing |
-| 1.1 | main, flow from `2a6f4ad` | round-eco-1 (development) | round half to even, as an ECO on release-3's layouts; its release run is still to be made |
 
 An earlier release builds with `git worktree add ../recombiner-1.0 aca1578`, then `make signoff`
-in that folder with its own empty build/.
+in that folder with its own empty build/. Run round-eco-1 (runs/round-eco-1.rst) was a
+development run of an output rounding that the requirements do not allow, and no release
+holds it.
 
 ## Layout of the repository
 
@@ -162,22 +147,23 @@ holds the placed designs and the flow settings to the floorplan and scan targets
 scripts/check_floorplan.py (and sees it fail on a tile with a pin on the wrong edge), sees the SLVT,
 IR, flat timing and timing table checks fail on their bad cases, and builds the documents.
 
-`make signoff` builds release 1.1 from a clean checkout to GDS and signs it off. It first rebuilds
-release 1.0's tile and top from the sources of `48d03eb` (flow/lib/release.mk), then applies the
-tile's ECO to the released tile and writes its views, times the released top with them and merges
-the new tile's GDS, writes the hand-off views, runs `signoff` whole on both levels with `--record`
-(commit runs/signoff.csv after a passing run), and then every check of the project's own with its
-bad case: the timing of each mode at each corner as sign-off reads it, the history-region report
-(build/reports/tile_region.rpt), SLVT share, clock arrival per level and per tile, IR drop per rail
-and beside each SRAM, flat timing across the hierarchy, the scan shift simulation, the four-state
-check, the ECO's reading and the released top kept byte for byte. Independent steps run side by
-side: the released top's rebuild (8 threads) beside the tile's ECO (6 threads) and the tile's
-sign-off (`-j 6`), and the own checks beside the top's sign-off (`-j 10`). The make goes on past a
-failed step, so one pass lists every miss, and prints its duration and the machine's core count at
-the end. Its critical path is the released tile (97 minutes in round-eco-1, 63 of them in detailed
-routing), the released top (125 minutes in round-eco-1, beside the tile's branch), the top's ECO and
-finishing stages (11 minutes) and the top's sign-off, about four hours on 15 cores, before the
-`--release` runs.
+`make signoff` builds the design from a clean checkout to GDS and signs it off. It first
+rebuilds release 1.0's tile and top from the sources of `48d03eb` (flow/lib/release.mk), takes
+the released tile through the repair and finishing stages and writes its views, synthesizes
+the current RTL for the equivalence check, times the released top with the tile's views and
+merges the tile's GDS, writes the hand-off views, runs `signoff` whole on both levels with
+`--record` (commit runs/signoff.csv after a passing run), and then every check of the
+project's own with its bad case: the timing of each mode at each corner as sign-off reads it,
+the history-region report (build/reports/tile_region.rpt), SLVT share, clock arrival per level
+and per tile, IR drop per rail and beside each SRAM, flat timing across the hierarchy, the scan
+shift simulation, the four-state check, the ECO's reading, and both final databases kept byte
+for byte as the release built them (`make release-kept`). Independent steps run side by side:
+the released top's rebuild (8 threads) beside the tile's stages (6 threads) and the tile's
+sign-off (`-j 6`), and the own checks beside the top's sign-off (`-j 10`). The make goes on
+past a failed step, so one pass lists every miss, and prints its duration and the machine's
+core count at the end. Its critical path is the released tile (97 minutes in round-eco-1, 63
+of them in detailed routing), the released top (125 minutes in round-eco-1), the top's repair
+and finishing stages (11 minutes) and the top's sign-off, about four hours on 15 cores.
 
 `make views` writes the hand-off views of both levels from their final databases into build/views/:
 GDS, LEF, Liberty at SS, TT and FF (each written with that corner alone), netlist, SPEF and a
