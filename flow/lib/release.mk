@@ -1,8 +1,8 @@
 # Release 1.0 layouts, rebuilt from their own commit
-# Release 1.1 is a functional ECO on the released tile and a new sign-off of
-# the released top, so both layouts are rebuilt first, from the sources of
-# release 1.0 taken out of git, with that release's flow and thread counts
-# (tile 8, views 4, top 8). Their make keeps its own stamps in BASE_BUILD.
+# The current RTL is release 1.0's, so both levels are signed off on the
+# released layouts. They are rebuilt from the sources of release 1.0 taken
+# out of git, with that release's flow and thread counts (tile 8, views 4,
+# top 8). Their make keeps its own stamps in BASE_BUILD.
 
 RELEASE_COMMIT := 48d03ebc482d25f58fc9f92e9bff628378335aa8
 BASE_DIR    := build/base
