@@ -607,4 +607,5 @@ Release notes
 Release 1.0 is the current release. Its layouts are those of release-3, rebuilt from commit
 ``48d03eb``, and the hand-off views are written from them. The output rounding is round half up
 (Recombiner specification, section Function), and both testbenches hold ties at zero and next
-to both saturation limits to it.
+to both saturation limits to it. Run release-4 signed both levels off again on these layouts
+with those tests, and every figure above stayed the same.

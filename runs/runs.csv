@@ -25,3 +25,5 @@ release-3 tile,48d03eb,make signoff from a clean checkout,8.5,0,12.2,0,0,3932.4
 release-3 top,48d03eb,make signoff from a clean checkout,5.5,0,10.4,0,0,2241.4
 round-eco-1 tile base,48d03eb (rebuilt),release 1.0 tile rebuilt from its commit (dev),8.5,0,12.2,0,0,3932.4
 round-eco-1 tile,2a6f4ad,round ECO on the routed tile and sign-off whole (dev),6.5,0,12.2,0,0,3940.7
+release-4 tile,b15e845,make signoff on release 1.0's tile rebuilt from 48d03eb (round half up tie tests),8.5,0,12.2,0,0,3932.4
+release-4 top,b15e845,make signoff on release 1.0's top rebuilt from 48d03eb (round half up tie tests),5.5,0,10.4,0,0,2241.4

@@ -7,16 +7,18 @@ overlap left by mixing. It is built in the ASAP7 PDK for 1.0 GHz at SS, 0.63 V, 
 instances of one hardened tile (sixteen 10x12 multiply-accumulate units each) around a spine of
 top-level logic with seven SRAMs.
 
-![Top of release-3: eight tiles around the spine with its seven SRAMs](runs/top-route.png)
+![Top of release-4 (release-3's layout): eight tiles around the spine with its seven SRAMs](runs/top-route.png)
 
 ## Status
 
 The output rounds half up, as the requirements state (Recombiner specification, section
 Function). The RTL is release 1.0's, so the signed-off layouts are release 1.0's, rebuilt from
-commit `48d03eb` (flow/lib/release.mk), and both levels are signed off on them with the
-current testbenches, which hold ties at zero and next to both saturation limits to round
-half up. The sign-off run of this state is still to be recorded, so the table below gives
-release-3's figures.
+commit `48d03eb` (flow/lib/release.mk). Run release-4 (runs/release-4.rst) signed both levels
+off on them with the current testbenches, which hold ties at zero and next to both saturation
+limits to round half up: `signoff` gives `SIGNOFF PASS` for `recombiner_tile` and `recombiner`,
+and `signoff run --release` passes on both levels with this run's record compared. Every check of the project's own passes on that run, each bad case failing as it
+must, and both final databases equal the release build's byte for byte. Every figure equals
+release-3's. signoff/pending is empty.
 
 Release 1.0 is signed off in full on release-3 (record in runs/release-3.rst). One `make signoff`
 from a clean checkout of commit `48d03eb`, with build/ empty and the thread counts pinned, built the
@@ -24,14 +26,14 @@ tile, its views, the top and the hand-off views, and `signoff` gives `SIGNOFF PA
 `recombiner_tile` and `recombiner`. `signoff run --release` passes on both levels with the recorded
 figures compared, and every check of the project's own passes on that run: timing table, history
 region, SLVT share, clock, IR, flat timing, scan shift, four-state and floorplan, each with its bad
-case failing as it must. signoff/pending is empty.
+case failing as it must.
 
 The top's `VSS` drop, open on release-1 and release-2, is closed by the SRAM grid's halo of
 1.9 um (commit `0e0b544`): the row above two deskew SRAMs, whose rail had no via to the spine's
 straps, reads 5.5 mV where it read 12.9 mV, and the worst `VSS` point is 10.8 mV (1.71% of
 0.63 V). Release 1.0 (commit `aca1578`, run release-1) and release-2 also gave `SIGNOFF PASS`
 at both levels, each with one or two of the project's own checks failing. The figures below are
-from release-3 unless the last column names another run.
+from release-4, whose layouts are release-3's, unless the last column names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -56,7 +58,7 @@ from release-3 unless the last column names another run.
 | flat timing | met across the hierarchy, both modes, SS and FF | top setup +5.5, hold +10.4 ps (func, SS and FF); see runs/release-3.rst | `make flat-timing` |
 | coverage | 90% lines and branches | 100% lines, 100% branches, both levels | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off `mutants` |
-| planted design-review faults | each caught | 6 of 6 | sign-off `faults` |
+| planted faults | each caught | top 7 of 7 (six design-review cases and round half to even), tile 1 of 1 | sign-off `faults` |
 
 MAC_UNITS is 16, the planned value. The SRAMs have a typical timing view only, so every figure that
 depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with the outlines above.
@@ -108,6 +110,7 @@ repository's history.
 | 1.0 | `aca1578` | release-1 | first signed-off build |
 | 1.0, rebuilt | `0071602` | release-2 | repair cells of history nets in the fence, BUFx4f at the SRAM clock pins |
 | 1.0, rebuilt | `48d03eb` | release-3 | SRAM grid halo of 1.9 um; signed off in full, every own check passing |
+| 1.0, rebuilt | layouts of `48d03eb`, sign-off from `b15e845` | release-4 | same layouts, signed off with the tie tests of round half up |
 
 An earlier release builds with `git worktree add ../recombiner-1.0 aca1578`, then `make signoff`
 in that folder with its own empty build/. Run round-eco-1 (runs/round-eco-1.rst) was a
@@ -161,9 +164,9 @@ for byte as the release built them (`make release-kept`). Independent steps run 
 the released top's rebuild (8 threads) beside the tile's stages (6 threads) and the tile's
 sign-off (`-j 6`), and the own checks beside the top's sign-off (`-j 10`). The make goes on
 past a failed step, so one pass lists every miss, and prints its duration and the machine's
-core count at the end. Its critical path is the released tile (97 minutes in round-eco-1, 63
-of them in detailed routing), the released top (125 minutes in round-eco-1), the top's repair
-and finishing stages (11 minutes) and the top's sign-off, about four hours on 15 cores.
+core count at the end. In release-4, on 15 cores, the released tile took 45 minutes, the
+released top 50, and the rest of the make 44 (the top's sign-off with its DRC and the own
+checks beside it most of that), 2 h 20 min in all.
 
 `make views` writes the hand-off views of both levels from their final databases into build/views/:
 GDS, LEF, Liberty at SS, TT and FF (each written with that corner alone), netlist, SPEF and a
