@@ -105,9 +105,11 @@ floorplan, ECO reading, kept databases). The timing table at the top::
    shift  slow         795.0     30.5     0    0  -
    shift  fast         900.5     12.5     0    0  -
 
-The ECO's reading of the top equals sign-off's on the same endpoints at both corners (setup
-+5.5 ps at ``u_memory_port/port_samples[13]``, hold +10.4 ps at the coefficient SRAM's
-``addr_in[4]``). The scan shift simulation measured tile chains of 1,578 and 1,579 stages and
+The ECO's reading equals sign-off's on the same endpoints at both corners and both levels
+(top setup +5.5 ps at ``u_memory_port/port_samples[13]`` and hold +10.4 ps at the coefficient
+SRAM's ``addr_in[4]``; tile setup +8.5 ps at ``coef_data_q[3]`` and hold +12.2 ps at
+``u_coefficients/row[2].taps[29]``). The tile's reading was taken in the development
+tile stages before the make, whose database the make then found up to date. The scan shift simulation measured tile chains of 1,578 and 1,579 stages and
 top chains of 3,447 (0, 2 to 5, inverting) and 3,448 (1, 6, 7, non-inverting) and 232
 (``hclk``), as in release-1.
 

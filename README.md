@@ -80,7 +80,7 @@ depends on them is an estimate. RTL freeze is declared at commit `f1fa2ad`, with
   was +0.2 ps, because sign-off's SDC helper picks the port budgets' reference register
   against every loaded corner at once (runs/release-3.rst). The ECO stage now reads its
   constraints with the registers that sign-off's session of each corner picks, and stops
-  unless its reading equals sign-off's on the same endpoints (round-eco-1 read them equal at
+  unless its reading equals sign-off's on the same endpoints (release-4 reads them equal at
   both levels). This holds for the worst endpoints only: the repair itself still times the
   slow corner with the fast corner's registers while it repairs hold.
 - Neither level has spare cells, so any functional change after tape-out needs new base layers.
