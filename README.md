@@ -142,7 +142,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and `signoff`, the project's sign-
 
     make ci
 
-This is what continuous integration runs (.ci/run installs the packages first); it takes about 20
+This is what continuous integration runs (.ci/run installs the packages first); it takes about 12
 minutes on 15 cores. It runs `signoff` with the lock, design, testbench, coverage and mutant checks
 on both levels, takes the tile through synthesis, floorplan and global placement and writes its
 views, takes the top through global placement, runs `signoff --early` on both placed databases,
