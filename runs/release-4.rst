@@ -113,10 +113,24 @@ tile stages before the make, whose database the make then found up to date. The 
 top chains of 3,447 (0, 2 to 5, inverting) and 3,448 (1, 6, 7, non-inverting) and 232
 (``hclk``), as in release-1.
 
+Clean checkout
+--------------
+
+Afterwards commit ``9af19aa`` (the same sources, with this record) was cloned into an empty
+folder with build/ linked to an empty folder of its own, and one ``make signoff`` ran there
+alone. It took 2 h 14 min on 15 cores (release tile 41 min) and exited with status 0::
+
+   SIGNOFF PASS recombiner_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF PASS recombiner: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+``lock`` is not applicable in the clone, which has no lock beside it. Every figure of both
+reports equals this run's except the simulation time, both kept checks pass, and the recorded
+rows did not change. No ``--release`` run was made in the clone.
+
 Not checked
 -----------
 
-The make did not start from a clean checkout: the release build was made by two earlier
-makes in the same build folder, and the tile's sign-off ran once before the make. Nothing
-of ``frozen`` was run. The layout pictures are those of ``make pictures`` on this run's
-databases.
+The first make did not start from a clean checkout: the release build was made by two
+earlier makes in the same build folder, and the tile's sign-off ran once before the make.
+The clean checkout above covers that. Nothing of ``frozen`` was run. The layout pictures are
+those of ``make pictures`` on this run's databases.

@@ -18,7 +18,8 @@ off on them with the current testbenches, which hold ties at zero and next to bo
 limits to round half up: `signoff` gives `SIGNOFF PASS` for `recombiner_tile` and `recombiner`,
 and `signoff run --release` passes on both levels with this run's record compared. Every check of the project's own passes on that run, each bad case failing as it
 must, and both final databases equal the release build's byte for byte. Every figure equals
-release-3's. signoff/pending is empty.
+release-3's, and one `make signoff` from a clean checkout of `9af19aa` repeated them (2 h 14
+min on 15 cores, status 0). signoff/pending is empty.
 
 Release 1.0 is signed off in full on release-3 (record in runs/release-3.rst). One `make signoff`
 from a clean checkout of commit `48d03eb`, with build/ empty and the thread counts pinned, built the
